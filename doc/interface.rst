@@ -92,6 +92,7 @@ Channel registers
 
 Addresses are those of ``ring_req_addr`` with ``ring_req_target`` 0 to 7.
 An access to an address that is not listed, a write to a read-only register and a read of a write-only one are answered with the error flag and have no effect.
+Bits above a register's width are written as don't-care and read as zero.
 
 ================= ======================= ====== ==== ============================================================================
 Address           Name                    Access Bits Function
@@ -109,11 +110,12 @@ Address           Name                    Access Bits Function
 Part ``p`` of the mask word for rows ``32w`` to ``32w+31`` holds rows ``32w+8p`` to ``32w+8p+7``, four bits each, the lowest row in the lowest bits.
 ``OFFSET``, ``GAIN``, ``MASK_COMMIT``, ``MASK_READ``, ``COUNT`` and ``GROUP_CLEAR`` are core-side accesses and wait for the drain.
 ``STAGED`` and ``MASK_DATA`` are held on the ring side and answer at once, also while the core side is in reset.
+A ring reset clears ``STAGED`` and the four ``MASK_DATA`` registers to zero.
 A commit needs all four parts written since the last commit or ring reset; otherwise it is answered with the error flag and has no effect.
 A successful commit clears ``STAGED``.
 A ``COUNT`` access to region 0 is answered with the error flag.
 
-A core-side access that starts while the channel's core side is in reset or in the count sweep is answered with the error flag and has no effect.
+A core-side access that reaches the channel's core side during the count sweep after a core reset, or starts while the channel is seen busy, is answered with the error flag and has no effect.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -146,7 +148,7 @@ count write against a later group              the group adds to the written val
 total write against channel hits               in the same cycle the write wins; later hits add to the written value
 ``FAIL`` clear against a hit                   the hit wins, ``trig_fail`` stays set
 two host requests                              the second waits for ``ring_req_ready``
-any core-side access during a core reset       error flag if it starts then; completed after the sweep if it was under way
+any core-side access during a core reset       error flag; one under way may or may not have taken effect before the reset
 any access during a ring reset                 dropped with no response; may or may not have taken effect
 mask commit after a ring reset                 error flag until all four parts are written again
 ============================================== ===================================================================================

@@ -168,7 +168,8 @@ Window throughput
 
 A window whose spans all lie in one word takes 64 cycles from the acceptance of its first pair to the acceptance of the first pair of the next window.
 A window of ``C = 64 + max over b of X[b]`` cycles is the per-bank cost, where ``X[b]`` is the number of extra words (words beyond the first of each column) that bank ``b`` owes for the window.
-The measured window time lies between ``C`` and ``C + 8`` whenever no bank owes more than 5 words at a time, which holds for slopes below about 20 rows per column.
+The span queues carry up to 9 words of one window's work into the next, so a single window can finish early by that much.
+The measured window time lies between ``C - 9`` and ``C + 8`` whenever no bank owes more than 5 words at a time, which holds for slopes below about 20 rows per column.
 Steeper traces are held by the admission rule and take longer.
 
 Shared resources
@@ -176,7 +177,8 @@ Shared resources
 
 Every access from the register ring to core-side state (configuration, mask words and counts) is made with the channel drained.
 When the core side of the ring station holds an access, the replay port closes (``replay_ready`` low, and no last pair is fed in).
-Once the scaler register holds no pair, every span queue, bank pipeline and realignment queue is empty, and the counter has finished its last update, the access is made and the port opens again.
+A last pair that has already been fed in is still accepted, so that its groups and its acceptance fall on the same side of the access.
+Once the scaler register holds no pair, no fed last pair waits, every span queue, bank pipeline and realignment queue is empty, and the counter has finished its last update, the access is made and the port opens again.
 Groups that are still waiting for look-ahead pairs stay in the interpolator's history and are not affected.
 The drain takes at most 24 cycles, so an access never meets a read-modify-write in flight, and it never delays ``hit_valid`` of a group already accepted.
 
@@ -212,8 +214,10 @@ The core reset clears the datapath, the span and realignment queues, the counter
 After it ends, each channel writes zero to all 64 words of its four count RAMs, one word a cycle, and ``replay_ready`` rises only when that sweep has finished, 64 cycles after the reset ends at the partition.
 The mask contents and everything on ``ring_clk`` are untouched.
 
-A ring access that starts while its channel's core side is in reset or sweeping is answered with the error flag and has no effect.
-A ring access already under way when the core reset arrives is completed after the sweep and takes effect then.
+The core side answers every request that it sees during the sweep at once with the error flag, and the access has no effect.
+This includes a request that was under way when the core reset arrived, which may or may not have taken effect before the reset.
+The ring side also answers with the error flag, without a handshake, when it starts an access while the synchronized busy flag of its channel is set.
+That flag follows the core side through a two-stage synchronizer, so the ring side sees the sweep end within 3 cycles of ``ring_clk``, and an access that starts in that time may still be answered with the error flag.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
