@@ -54,7 +54,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=spans +seed=2",
+      "+test=triangle +seed=3",
+      "+test=records +seed=4",
+      "+test=ring +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=both_reset +seed=8",
+      "+test=random_reset +seed=9",
+      "+test=random_reset +seed=10",
+      "+test=saturation +seed=11",
+      "+test=ring +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,7 +62,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=ring +seed=2",
+      "+test=hub +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset +seed=5",
+      "+test=sweep +kind=core +seed=6",
+      "+test=sweep +kind=ring +seed=7",
+      "+test=sweep +kind=both +seed=8",
+      "+test=latency +seed=9",
+      "+test=access +seed=10",
+      "+test=workload +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

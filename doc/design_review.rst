@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+A second review of the plan later added the cases S1 to S5.
+The table keeps each case, its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named as in ``designs/*.json`` (``channel`` for ``mte_channel_tb``, ``top`` for ``mte_top_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hold at the bank stage froze every accepted group. A full-scale square wave with a three-word span in every second group took 20 cycles, and four-word spans in every group took 31 to 39.
+     - high
+     - Per-bank span queues, a short front end and an admission rule at the replay port that counts the words each bank owes.
+     - channel ``test=spans``: two-, three- and four-word spans and a full-scale square wave, latency at most 16 on every group; ``FIGURE latency_cycles`` of the workload run.
+   * - R2
+     - Lanes in lockstep made every bank pay for each extra word. A triangle wave at 6.4 rows per column took about 102 cycles a window against about 77 at per-bank cost.
+     - medium
+     - Each bank works through its own span queue, and realignment queues rejoin the lanes of a group.
+     - channel ``test=triangle``: measured window time within the model's per-bank cost plus 8.
+   * - R3
+     - The interpolator's output was not clamped. A full-scale step overshoots to about row -14 and row 141, the word number wraps, and the pattern 0, 127, 0, 127, 127, 0, 127, 0 asks for up to seven words.
+     - high
+     - Sign and guard bits through the filter and every point clamped to rows 0 to 127 before any word number is formed.
+     - channel ``test=spans``: full-scale steps and the alternating pattern, masks checked against the model.
+   * - R4
+     - A ring access to a count word waited for an empty counter pipeline, which never comes while one region is hit in every group, so a ring access could wait for the end of replay.
+     - medium
+     - The access closes the replay port and drains the channel, which takes a bounded number of cycles.
+     - channel ``test=ring``: count read, write and group clear during full-rate hits, each within 40 ``ring_clk`` cycles.
+   * - R5
+     - After a core reset alone, a ring write of a count could land in the post-reset sweep and be zeroed, and a read could return the count from before the reset.
+     - medium
+     - The station answers with the error flag, and no effect, while the core side is in reset or sweeping.
+     - channel ``test=core_reset``: count accesses in the first cycle after the reset ends and across the sweep.
+   * - R6
+     - Resets raced the four-phase handshake. A core reset cleared the acknowledge after a mask write had been made, and a ring reset cleared address and data while the core side could still act on them.
+     - medium
+     - The core side copies the fields when it first sees the request and acts only while the request stays high; a ring reset clears only the request; an access under way at a reset may or may not take effect, and every access is idempotent.
+     - channel ``test=ring_reset`` and ``test=resets``: each reset alone and both together in every cycle of a ring transfer, from random start states.
+   * - R7
+     - Both SRAMs have only a typical Liberty view, for which sign-off asks a 10% derate, so a flat 1.10 on every cell fails the SDC check on all 64 macros.
+     - medium
+     - 1.15 late and 0.90 early on the two macro cells; figures that rest on their views are marked as estimates.
+     - The sign-off ``sdc`` check at both levels, run by ``signoff run --early`` in CI.
+   * - R8
+     - The channel between the two west-leg rows carried 364 bus wires, 417 with the ring returning along it, 87 to 99% of the planned horizontal tracks.
+     - medium
+     - Buses may use M6 in the channels and M7 over the partitions, the ring runs as a serpentine, and every cut is kept under 70% of its tracks.
+     - The cut table in ``doc/floorplan_top.rst`` and the top's global-route overflow (not yet run).
+   * - R9
+     - The partition had no margin above 53% utilization: with 16 to 24% growth to routing it reached 56 to 58% on a 146 x 130 um core.
+     - medium
+     - The core is sized from 1.2 times the synthesized cell area.
+     - The floorplan check in CI, and the utilization of each routed partition (not yet routed).
+   * - R10
+     - An IR-drop split of 0.8% and 1.7% left the top too little: the SRAMs alone load a partition at about 1.05 W/mm2, about 1.1% of drop at the top with single-point bumps.
+     - medium
+     - 0.5% inside a partition and 2.0% at the top, each bump given as several source points over its pad.
+     - The sign-off ``ir`` check at both levels (not yet run).
+   * - S1
+     - With four stages ahead of the rasterizer, the admission rule counted the two to three unrasterized groups at four words each and refused every third pair of in-word traffic, so a window took about 96 cycles.
+     - high
+     - The scaler sits between the port and the first register and the interpolator shares a stage with the rasterizer, so one accepted group at most is unrasterized, and the rule ``Q[b] + 4u <= 9`` admits a pair in every cycle while spans stay in one word.
+     - channel ``test=workload``: ``FIGURE window_cycles`` at most 64.
+   * - S2
+     - The last pair of a record completes up to three groups, which with twelve words in one bank cannot leave within 16 cycles of its acceptance, so the rule either never accepts it or breaks the limit.
+     - high
+     - The offered last pair is fed into the front end ahead of its acceptance, with two pairs of its final sample, and accepted once its groups are queued and each bank owes at most 13 words. The source keeps an offered transfer stable, as the link requires.
+     - channel ``test=spans`` and ``test=records``: records ending on steep, clipped traces, latency at most 16.
+   * - S3
+     - A ring reset during the last of four mask parts cleared the staged parts, and repeating only the interrupted access would commit a partly cleared word.
+     - medium
+     - A ring reset clears the staged flags, and a commit needs all four parts written since the last commit or ring reset, else it is refused with the error flag.
+     - channel ``test=ring_reset``: commit refused after a ring reset until restaged from part 0.
+   * - S4
+     - A mask commit after a pair's admission took the bank for a cycle and pushed that group to 17 cycles.
+     - medium
+     - Every core-side access waits until the channel has drained, so no commit meets a group in flight.
+     - channel ``test=ring``: mask commits during full-rate replay with four-word spans, latency at most 16.
+   * - S5
+     - Closing the replay port for a few cycles did not guarantee a gap at the counter, because the span queues absorb the pause.
+     - medium
+     - The port stays closed until the span queues, bank pipelines, realignment queues and counter are empty, and only then is the access made.
+     - channel ``test=ring``: count accesses during full-rate hits with multi-word spans, counts exact.
