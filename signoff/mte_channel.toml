@@ -6,6 +6,42 @@ synth = "build/mte_channel/synth/synth.v"
 def = "build/mte_channel/final/final.def"
 gds = "build/mte_channel/final/final.gds"
 
+# partition budgets, derived in the constraints document
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "replay_*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "hit_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mte_channel.func.sdc"]

@@ -6,6 +6,41 @@ synth = "build/mte_top/synth/synth.v"
 def = "build/mte_top/final/final.def"
 gds = "build/mte_top/final/final.gds"
 
+# the project's own budgets: scan ports, and the shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "replay_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mte_top.func.sdc"]
@@ -13,6 +48,12 @@ sdc = ["constraints/mte_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mte_top.shift.sdc"]
+
+[[macro]]
+name = "mte_channel"
+lef = "build/mte_channel/views/mte_channel.lef"
+gds = "build/mte_channel/final/final.gds"
+lib = { slow = "build/mte_channel/views/mte_channel_ss.lib", typical = "build/mte_channel/views/mte_channel_tt.lib", fast = "build/mte_channel/views/mte_channel_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,215 @@
+Talsi-MTE floorplan
+===================
+
+The channel partition ``mte_channel`` is hardened once and placed eight times in the top level, whose floorplan is derived in ``doc/floorplan_top.rst``.
+This document derives the partition's outline, macro places, pins, power grid and routing channels.
+Coordinates are in µm from the lower-left corner of the partition in R0.
+
+Outline
+-------
+
+============================ ================================================
+Item                         Value
+============================ ================================================
+Die                          153.792 x 138.240
+Core                         (2.160, 2.160) to (151.632, 136.080)
+Core area                    20,017 µm²
+Rows                         496 rows of 2,768 sites (``asap7sc7p5t``)
+Signal layers                M2 to M6
+Supply pins                  M6 straps
+============================ ================================================
+
+The core is sized for a utilization of 53% on the routed layout, counted as standard cells (fill and decap excluded), taps and macros over the core area.
+Scan flip-flops, repair buffers and the clock tree are taken to add a fifth to the synthesized cell area, so the core area is
+
+.. math::
+
+   A_{core} = \frac{1.2 \, A_{cells} + A_{taps} + A_{macros}}{0.53}
+
+============================ =========== ==========================================
+Term                         µm²         Source
+============================ =========== ==========================================
+``A_cells``                  3,316       synthesized netlist, 24,101 cells
+``A_taps``                   86          2,942 taps and end caps
+``A_macros``                 6,554       4 x 16.72 x 84.0 and 4 x 8.36 x 28.0
+``A_core``                   20,036      formula above
+============================ =========== ==========================================
+
+The height is set by the macros.
+The core holds the 84.0 µm mask memories, an 8.64 µm channel above them, the 28.0 µm count memories and a 13.28 µm strip of rows along the north edge, 133.92 µm in all.
+The width then follows from the area, 149.61 µm of core, and with the margins is rounded to the nearest step of the die width below, 153.792 µm.
+This gives an expected utilization of 53.1% on the synthesized netlist, and the floorplan stage prints the figure again for each new netlist.
+The die width is a whole number of 1.728 µm steps and the height of 8.64 µm steps, so the outline is a whole number of sites and rows, and of the M4 to M7 track pitches, for the copies that the top level mirrors.
+The core keeps 2.16 µm from the die edge on every side, the least distance that is a whole number of rows and of the M4 pitch, so the macros along the south edge start on an M4 track.
+
+Macros
+------
+
+The four mask memories ``fakeram_256x128`` have all their signal pins on one edge, on M4, 267 pins on 84 µm.
+They stand on the south edge as two mirrored pairs, and the pins of each pair face a shared column of bank logic.
+The inner memories of the two pairs stand back to back in the middle of the partition, so the two bank columns are of equal width (41.30 µm).
+Column A serves banks 0 and 1 and column B serves banks 2 and 3, which matches the bank of column ``c`` being ``c mod 4``.
+
+The four count memories ``fakeregfile_64x64`` repeat the pattern above the spine, around the counter.
+Count memory ``k`` holds regions ``4k`` to ``4k+3``, so the counter's adders split into two halves, one in each counter column between a facing pair.
+The counter columns are 19.44 µm wide, so that the rows between two halos are longer than 14 µm and get taps.
+
+==================================== ===================== ====== ================= ===============
+Instance                             Cell                  Orient Lower left        Pins face
+==================================== ===================== ====== ================= ===============
+``g_bank[0].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (2.160, 2.160)    east, column A
+``g_bank[1].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (60.176, 2.160)   west, column A
+``g_bank[2].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (76.896, 2.160)   east, column B
+``g_bank[3].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (134.912, 2.160)  west, column B
+``u_counter.g_ram[0].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (40.736, 94.800)  east, counter A
+``u_counter.g_ram[1].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (68.536, 94.800)  west, counter A
+``u_counter.g_ram[2].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (76.896, 94.800)  east, counter B
+``u_counter.g_ram[3].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (104.696, 94.800) west, counter B
+==================================== ===================== ====== ================= ===============
+
+The floorplan script finds the memories by cell name and places them in the order of their instance names, so bank ``b`` and count memory ``k`` always take the places above.
+Every macro is on the manufacturing grid, and its lower edge lies on a multiple of 2.16 µm, so its M4 pins fall on M4 tracks.
+The mask memories are flush with the south core edge, and the outer two with the west and east core edges, so no short row piece is left beside them.
+
+Keep-outs and taps
+------------------
+
+Each macro has a keep-out of 2.16 µm on every side.
+No rows are made within it, and a placement blockage over the macro and its keep-out tells the placer.
+The keep-out gives the router room to reach the memory pins, and the bank columns leave room beside them for the hold buffers that the memories' 50 ps hold time needs.
+Tap cells (``TAPCELL_ASAP7_75t_L``) stand at both ends of each row piece and at most 50 µm apart along it, so no cell is more than 25 µm from a tap in its own row, within the kit's 30 µm.
+
+Pins
+----
+
+Pins are placed by name pattern on routing tracks, 0.384 µm (eight M5 or M4 tracks) apart, in bus order.
+
+============ ===== =============================================== ==================================
+Edge         Layer Ports                                           Place
+============ ===== =============================================== ==================================
+north        M5    ``replay_data``, ``replay_first``,               x 66.16 to 75.00
+                   ``replay_last``, ``replay_ready``,
+                   ``replay_valid``
+north        M5    ``core_rst_n``, ``scan_en``, ``clk``,            x 76.14 to 77.68, ``clk`` at 76.91
+                   ``scan_in[0]``, ``scan_out[0]``
+north        M5    ``hit_valid``, ``hit_mask``                      x 78.44 to 101.48
+west         M4    ``ring_in_addr``, ``ring_in_data``,              y 96.97 to 116.94
+                   ``ring_in_hop``, ``ring_in_kind``,
+                   ``ring_in_valid``
+west         M4    ``ring_clk``, ``ring_rst_n``, ``scan_in[1]``     y 118.86 to 119.63
+east         M4    ``ring_out_*``                                   y 96.97 to 116.94
+east         M4    ``scan_out[1]``                                  y 119.63
+============ ===== =============================================== ==================================
+
+The north edge is the interface to the top's replay and hit stages, and the clock enters in its middle, above the spine, so the tree reaches both bank columns and the counter at similar lengths.
+Replay inputs lie west of the clock and hit outputs east of it.
+Each ``ring_out`` bit stands at the same height as its ``ring_in`` bit, so a flit crosses between neighbouring partitions on one track whichever way the top mirrors them.
+The ring pins lie beside the count memories, above the mask memories, whose M1 to M4 obstructions reach the west and east core edges.
+Chain 1 runs on ``ring_clk``, so its ports sit with the ring pins, and chain 0 on ``clk`` has its ports beside the clock.
+
+Power grid
+----------
+
+============================ ====== ======== ========== ========= ======================================
+Grid                         Layer  Width    Spacing    Pitch     Use
+============================ ====== ======== ========== ========= ======================================
+core                         M1     0.018               0.54      rails on the rows
+core                         M2     0.018               0.54      rails on the rows
+core                         M5     0.120    0.072      2.16      straps, VDD and VSS
+core                         M6     0.288    0.096      4.32      straps, supply pins of the partition
+mask memories                M5     0.120    0.072      1.08      straps over the M4 supply bars
+count memories               M5     0.120    0.072      1.08      straps over the M4 supply bars
+============================ ====== ======== ========== ========= ======================================
+
+The grid ends on M6, and every M6 strap is a supply pin, which the top level reaches from M7.
+The memories' supply pins are M4 bars across the macro, so each macro has a grid of M5 straps that covers its supply bars alone and joins them to M4 below and M6 above.
+The straps of these grids start 0.54 µm (mask memories) and 0.20 µm (count memories) into the supply bars, so that no strap ends half over a bar.
+The core M5 straps stop at the macros' keep-outs, and the M6 straps run across the macros.
+
+The partition may drop 0.5% of the supply, with 3.5 mW in each mask memory and 1.5 mW in each count memory.
+An estimate on the placed design at TT (0.70 V), with these macro powers and a switching activity of 0.2 on the cells, gives 34.1 mW in all and these drops from the M6 straps:
+
+============================================== =========
+Where                                          Drop
+============================================== =========
+memories                                       0.06%
+cells, except clock gates                      0.39%
+clock gates that drive a whole gated clock     0.55%
+============================================== =========
+
+The clock gates are point loads until the tree is built, which spreads their load over the tree's buffers.
+The M5 pitch of 2.16 µm halves the rail length of the 4.32 µm pitch, which gave 0.81% at the same place.
+
+Routing channels
+----------------
+
+The table counts the nets that the global router takes across each cut, against the tracks of the layer that are neither under a supply strap nor over a macro.
+Columns A and B are cut along the top of the mask memories, the spine through count memory 1, the north band beside the count memories, the counter columns halfway up, and the pin edges of mask memories 0 and 1 inside their keep-outs.
+The busiest cut, across the counter columns, uses half of its M3 tracks.
+
+===================== ===== ====== ===== ==== ===
+Cut                   Layer Tracks Free  Nets Use
+===================== ===== ====== ===== ==== ===
+column A, y 87.2      M3    1,147  1,088 336  31%
+column A, y 87.2      M5    860    727   160  22%
+column B, y 87.2      M3    1,147  1,088 300  28%
+column B, y 87.2      M5    860    727   102  14%
+spine, x 76.5         M2    1,386  522   116  22%
+spine, x 76.5         M4    1,040  457   108  24%
+spine, x 76.5         M6    780    659   256  39%
+north west, x 30      M2    1,386  1,109 120  11%
+north west, x 30      M4    1,040  1,040 163  16%
+north west, x 30      M6    780    659   69   10%
+north east, x 122     M2    1,386  1,109 281  25%
+north east, x 122     M4    1,040  1,040 216  21%
+north east, x 122     M6    780    659   88   13%
+counter A, y 108      M3    540    516   261  51%
+counter A, y 108      M5    405    342   134  39%
+counter B, y 108      M3    540    516   251  49%
+counter B, y 108      M5    404    345   134  39%
+memory 0 pins, x 19.5 M4    1,750  1,750 248  14%
+memory 0 pins, x 19.5 M6    1,312  1,092 62   6%
+memory 1 pins, x 59.5 M4    1,750  1,750 293  17%
+memory 1 pins, x 59.5 M6    1,312  1,092 159  15%
+===================== ===== ====== ===== ==== ===
+
+Scan
+----
+
+Each flip-flop is replaced by its scan twin once the floorplan is made (``flow/scan_swap.tcl``).
+The netlist uses ``DFFHQNx1`` to ``DFFHQNx3``, whose twins ``SDFHx1`` to ``SDFHx3`` have the same QN output for ``SE`` low, so the logic is kept as it is.
+A flop with a Q output would get ``SDFHx4`` and an inverter back to its Q net, and a flop with an asynchronous set or reset stops the script, since no scan flop has one.
+``SE`` joins the ``scan_en`` port, which the clock gates' test enables already use.
+
+The chains are stitched after a first global placement (``flow/scan_stitch.tcl``), one for each clock:
+
+======= ============ ================== =======================
+Chain   Clock        Ports              Flip-flops
+======= ============ ================== =======================
+0       ``clk``      ``scan_in[0]``,    4,590
+                     ``scan_out[0]``
+1       ``ring_clk`` ``scan_in[1]``,    257
+                     ``scan_out[1]``
+======= ============ ================== =======================
+
+A flop's clock is found by tracing its clock pin back through buffers and clock gates to a port.
+The chain visits the flops in a serpentine over horizontal bands, starting at the band nearest its input port.
+The band height is the root of three times the core area over the number of flops, which balances the steps along a band against those across it.
+Since ``SDFH`` has only QN, the data inverts at each flop along a chain.
+The two stages of each synchronizer (``mte_sync``, named by their ``meta`` first stage) are stitched as a pair, first stage then second, so the first stage feeds only its second stage and no chain ends on it.
+The tie that held each ``scan_out`` low in the RTL is removed, and a buffer from the chain's last flop drives the port.
+
+Timing views
+------------
+
+The partition's abstract (``mte_channel.lef``) and one Liberty view for each of SS, FF and TT (``mte_channel_ss.lib`` and so on) are written from the placed design into ``build/mte_channel/views/``.
+Each corner is written in a session of its own with only that corner's libraries, so that no view takes another corner's clock-to-output.
+The constraints are read without their ``set_driving_cell`` lines, which would add the driver's delay to every arc of the view.
+The scan enable is left free, so the views hold the scan arcs as well as the functional ones.
+The abstract blocks M1 to M6 over the whole partition and has the signal pins on M4 and M5 and the supply pins on M6.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` reads a layout of the partition with the kit and holds it to the numbers in ``flow/mte_channel/targets.tcl``.
+It checks the outline and a utilization between 50% and 56%, the count, orientation and grid of the macros, that no cell lies within a keep-out, the edge of every pin, the routing layers of the flow and of the layout, and that each chain runs from its input to its output port on one clock, past every flop, and keeps each synchronizer's stages together.
