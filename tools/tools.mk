@@ -1,0 +1,81 @@
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# synthesis
+define synth_rules
+$(STAMPS)/$(1).synth: $(call rtl_files,$(1)) designs/$(1).json tools/synth.tcl constraints/$(1).func.sdc $(KIT)/kit.sha256 $(2) FORCE
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
+
+build/$(1)/synth/synth.v: $(STAMPS)/$(1).synth
+	@mkdir -p $$(@D)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(call rtl_files,$(1)) 2>&1 | tee $$(@D)/synth.log
+endef
+
+CHANNEL_VIEWS := build/mte_channel/views/mte_channel.lef $(foreach corner,ss ff tt,build/mte_channel/views/mte_channel_$(corner).lib)
+$(eval $(call synth_rules,mte_channel))
+$(eval $(call synth_rules,mte_top,$(CHANNEL_VIEWS)))
+
+# timing views and abstract of the channel, one session a corner
+VIEW_SOURCE ?= place
+
+$(STAMPS)/mte_channel.views: build/mte_channel/$(VIEW_SOURCE)/$(VIEW_SOURCE).odb flow/mte_channel/views.tcl flow/mte_channel/setup.tcl constraints/mte_channel.func.sdc $(KIT)/kit.sha256 FORCE
+	$(call update_stamp,$@,$(filter-out FORCE,$^))
+
+build/mte_channel/views/mte_channel_%.lib: $(STAMPS)/mte_channel.views
+	@mkdir -p $(@D)
+	FLOW_BLOCK=mte_channel FLOW_CORNER=$* FLOW_SOURCE=$(VIEW_SOURCE) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$(@D) FLOW_THREADS=$(THREADS) \
+	    $(ROUTER) -exit flow/mte_channel/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+build/mte_channel/views/mte_channel.lef: build/mte_channel/views/mte_channel_ss.lib
+
+# layout stages, one session of the router each
+define stage_rules
+$(STAMPS)/$(1).$(2): $(3) flow/stage.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/scan_*.tcl) constraints/$(1).func.sdc $(KIT)/kit.sha256 $(4) FORCE
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
+
+build/$(1)/$(2)/$(2).odb: $(STAMPS)/$(1).$(2)
+	@mkdir -p $$(@D)
+	FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$$(@D) FLOW_THREADS=$(THREADS) \
+	    $(ROUTER) -exit flow/stage.tcl 2>&1 | tee $$(@D)/$(2).log
+endef
+
+block_views = $(if $(filter mte_top,$(1)),$(CHANNEL_VIEWS))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),floorplan,build/$(block)/synth/synth.v,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),place,build/$(block)/floorplan/floorplan.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),cts,build/$(block)/place/place.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),route,build/$(block)/cts/cts.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),final,build/$(block)/route/route.odb,$(call block_views,$(block)))))
+
+# equivalence of the channel's netlist with its RTL, in a folder named after
+# the netlist; the checker wants real paths and its inputs one folder below the job
+EQUIV_NETLIST ?= build/mte_channel/synth/synth.v
+EQUIV_NAME = $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_DIR = build/mte_channel/equiv/$(EQUIV_NAME)
+EQUIV_LIBERTY = $(sort $(wildcard $(KIT)/lib/ss/*.lib*)) $(wildcard $(KIT)/lib/typical/*.lib)
+
+$(STAMPS)/mte_channel.equiv.$(EQUIV_NAME): $(EQUIV_NETLIST) $(call rtl_files,mte_channel) tools/eqcheck_mte_channel.yaml tools/eqcheck_job.py $(KIT)/kit.sha256 FORCE
+	$(call update_stamp,$@,$(filter-out FORCE,$^))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/mte_channel.equiv.$(EQUIV_NAME) build/mte_channel/synth/synth.v
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(SYNTHESIS) ref --top mte_channel $(foreach file,$(EQUIV_LIBERTY),--lib $(file)) --remove-port scan_out \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(call rtl_files,mte_channel)
+	cp -r build/mte_channel/synth/stages $(@D)/in/stages
+	$(PYTHON) tools/eqcheck_job.py --template tools/eqcheck_mte_channel.yaml --netlist $(EQUIV_NETLIST) \
+	    --out $(@D) --remove-port scan_out $(foreach file,$(EQUIV_LIBERTY),--liberty $(realpath $(file))) --threads $(THREADS)
+	cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
+	touch $@
+
+# the workload run of the testbench on the RTL
+bench_field = $(shell $(PYTHON) -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print(" ".join(bench["$(2)"]) if isinstance(bench["$(2)"], list) else bench["$(2)"])' designs/$(1).json)
+
+define bench_rules
+.PHONY: bench-$(1)
+bench-$(1): $(KIT)/kit.sha256
+	@mkdir -p build/$(1)/bench
+	$(SIMULATOR) sim $$(foreach file,$$(wildcard $(KIT)/verilog/*.v),-v $$(file)) $(call rtl_files,$(1)) $(call bench_field,$(1),files) --top $(call bench_field,$(1),top) \
+	    $(firstword $(call bench_field,$(1),plusargs)) +period_ns=1 2>&1 | tee build/$(1)/bench/bench.log
+endef
+$(foreach block,$(BLOCKS),$(eval $(call bench_rules,$(block))))
