@@ -72,6 +72,9 @@ package mte_model_pkg;
     bit [19:0] pair_data[$];
     int offset;
     int gain;
+    int switch_pair = -1;
+    int switch_offset;
+    int switch_gain;
     int scaled[];
     int point[];
     int lo[];
@@ -114,7 +117,10 @@ package mte_model_pkg;
       point = new[2 * n];
       lo = new[2 * n];
       hi = new[2 * n];
-      for (int j = 0; j < n; j++) scaled[j] = scale(code[j], offset, gain);
+      for (int j = 0; j < n; j++) begin
+        if (switch_pair >= 0 && j >= 2 * switch_pair) scaled[j] = scale(code[j], switch_offset, switch_gain);
+        else scaled[j] = scale(code[j], offset, gain);
+      end
       for (int j = 0; j < n; j++) begin
         for (int i = 0; i < 8; i++) window[i] = sample(j - 3 + i);
         point[2 * j] = clamp_row(scaled[j]);
@@ -129,6 +135,19 @@ package mte_model_pkg;
           hi[i] = (point[i - 1] < point[i]) ? point[i] : point[i - 1];
         end
       end
+    endfunction
+
+    // the same samples, scaled with new values from pair k on
+    function mte_record switched(int k, int new_offset, int new_gain);
+      mte_record copy;
+      copy = new(offset, gain);
+      copy.code = code;
+      copy.pair_data = pair_data;
+      copy.switch_pair = k;
+      copy.switch_offset = new_offset;
+      copy.switch_gain = new_gain;
+      copy.build();
+      return copy;
     endfunction
 
     function int column(int i);

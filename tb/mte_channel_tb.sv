@@ -78,6 +78,13 @@ module mte_channel_tb;
     int accept[];
     int last_offered;
     int id;
+    bit switching;
+    int switch_req;
+    int switch_rsp;
+    int new_offset;
+    int new_gain;
+    int candidates[$];
+    mte_record variant[int];
 
     function new(mte_record rec, int id);
       this.rec = rec;
@@ -85,11 +92,47 @@ module mte_channel_tb;
       accept = new[rec.pairs()];
       foreach (accept[k]) accept[k] = -1;
       last_offered = -1;
+      switching = 1'b0;
+    endfunction
+
+    // scaler values switch at pair k: pairs before it accepted by the response, pairs from it on after the request
+    function bit switch_allowed(int k);
+      for (int j = 0; j < accept.size(); j++) begin
+        if (j < k && accept[j] >= 0 && switch_rsp >= 0 && accept[j] > switch_rsp) return 1'b0;
+        if (j >= k && accept[j] >= 0 && accept[j] <= switch_req) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void prune_switch();
+      int kept[$];
+      foreach (candidates[i]) if (switch_allowed(candidates[i])) kept.push_back(candidates[i]);
+      candidates = kept;
+    endfunction
+
+    function group_mask_t switched_hits(mte_mask mask, int k, int g);
+      if (!variant.exists(k)) variant[k] = rec.switched(k, new_offset, new_gain);
+      return mask.group_hits(variant[k], g);
+    endfunction
+
+    // keep the switch pairs that explain the observed mask
+    function bit keep_switches(mte_mask mask, int g, group_mask_t observed);
+      int kept[$];
+      prune_switch();
+      foreach (candidates[i]) if (observed == switched_hits(mask, candidates[i], g)) kept.push_back(candidates[i]);
+      if (kept.size() == 0) return 1'b0;
+      candidates = kept;
+      return 1'b1;
+    endfunction
+
+    function string candidate_text();
+      if (candidates.size() == 0) return "none";
+      return $sformatf("%0d to %0d (%0d)", candidates[0], candidates[$], candidates.size());
     endfunction
   endclass
 
   // one ring access whose effect on replay traffic is still open
-  typedef enum int {ACCESS_NONE, ACCESS_COUNT_READ, ACCESS_COUNT_WRITE, ACCESS_GROUP_CLEAR, ACCESS_COMMIT} access_kind_t;
+  typedef enum int {ACCESS_NONE, ACCESS_COUNT_READ, ACCESS_COUNT_WRITE, ACCESS_GROUP_CLEAR, ACCESS_COMMIT, ACCESS_SCALER} access_kind_t;
 
   string test_name;
   int seed;
@@ -104,11 +147,15 @@ module mte_channel_tb;
   int core_reset_end = 0;
   bit core_was_reset = 1'b0;
   bit ring_in_reset_now = 1'b1;
+  realtime reset_start_time = 0.0;
+  realtime sweep_end_time = 1.0e12;
+  realtime previous_sweep_end_time = -1.0e12;
 
   mte_mask mask_model;
   int offset_model = OFFSET_RESET;
   int gain_model = GAIN_RESET;
-  int unsigned count_set[16][GROUPS][$];
+  typedef int unsigned value_set_t[$];
+  value_set_t count_set[16][GROUPS];
 
   // replay source
   replay_record play_queue[$];
@@ -139,8 +186,10 @@ module mte_channel_tb;
   bit [127:0] open_word_new;
   bit open_switched;
   bit opening = 1'b0;
-  int unsigned open_applied[15][$];
-  int unsigned open_read_seen[$];
+  replay_record switch_entry;
+  int scaler_switches = 0;
+  value_set_t open_applied[15];
+  value_set_t open_read_seen;
 
   // ring responses seen at ring_out
   typedef struct {
@@ -150,6 +199,7 @@ module mte_channel_tb;
     bit [31:0] data;
     int ring_cycle;
     int core_cycle;
+    realtime time_seen;
   } flit_t;
   flit_t ring_seen[$];
   int ring_resets = 0;
@@ -179,38 +229,45 @@ module mte_channel_tb;
     count_set[r][g].push_back(value);
   endfunction
 
-  function automatic void set_union(ref int unsigned into[$], input int unsigned from[$]);
-    foreach (from[i]) begin
+  // sets go by value, because the simulator does not write a ref argument back to an element of an array of queues,
+  // and as class methods they stay out of the monitor's per-cycle code
+  class value_sets;
+    static function value_set_t set_union(value_set_t into, value_set_t from);
+      value_set_t result;
+      result = into;
+      foreach (from[i]) begin
+        int found[$];
+        found = result.find_index(x) with (x == from[i]);
+        if (found.size() == 0) result.push_back(from[i]);
+      end
+      return result;
+    endfunction
+
+    static function value_set_t set_add(value_set_t values, int increment);
+      value_set_t result;
+      foreach (values[i]) begin
+        int unsigned sum;
+        int found[$];
+        sum = add_count(values[i], increment);
+        found = result.find_index(x) with (x == sum);
+        if (found.size() == 0) result.push_back(sum);
+      end
+      return result;
+    endfunction
+
+    static function bit set_has(value_set_t values, int unsigned value);
       int found[$];
-      found = into.find_index(x) with (x == from[i]);
-      if (found.size() == 0) into.push_back(from[i]);
-    end
-  endfunction
+      found = values.find_index(x) with (x == value);
+      return found.size() != 0;
+    endfunction
 
-  function automatic void set_add(ref int unsigned values[$], input int increment);
-    int unsigned result[$];
-    foreach (values[i]) begin
-      int unsigned sum;
-      int found[$];
-      sum = add_count(values[i], increment);
-      found = result.find_index(x) with (x == sum);
-      if (found.size() == 0) result.push_back(sum);
-    end
-    values = result;
-  endfunction
-
-  function automatic bit set_has(int unsigned values[$], int unsigned value);
-    int found[$];
-    found = values.find_index(x) with (x == value);
-    return found.size() != 0;
-  endfunction
-
-  function automatic string set_text(int unsigned values[$]);
-    string text;
-    text = "{";
-    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
-    return {text, " }"};
-  endfunction
+    static function string set_text(value_set_t values);
+      string text;
+      text = "{";
+      foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+      return {text, " }"};
+    endfunction
+  endclass
 
   function automatic void counts_zero();
     for (int r = 0; r < 16; r++)
@@ -227,23 +284,36 @@ module mte_channel_tb;
 
   // the access took effect before the current group
   function automatic void open_finish();
-    if (open_kind == ACCESS_COMMIT) begin
+    if (open_kind == ACCESS_SCALER) begin
+      switch_entry.switch_req = open_req;
+      switch_entry.switch_rsp = open_rsp;
+    end else if (open_kind == ACCESS_COMMIT) begin
       mask_model.set_word(open_column, open_word, open_word_new);
     end else if (open_kind == ACCESS_COUNT_READ) begin
-      set_union(open_read_seen, count_set[open_region][open_group]);
-      if (!set_has(open_read_seen, open_value))
-        fail($sformatf("count read r%0d g%0d gave %0d, possible %s", open_region, open_group, open_value, set_text(open_read_seen)));
-      set_union(count_set[open_region][open_group], open_applied[open_region - 1]);
+      open_read_seen = value_sets::set_union(open_read_seen, count_set[open_region][open_group]);
+      if (!value_sets::set_has(open_read_seen, open_value))
+        fail($sformatf("count read r%0d g%0d gave %0d, possible %s", open_region, open_group, open_value, value_sets::set_text(open_read_seen)));
+      count_set[open_region][open_group] = value_sets::set_union(count_set[open_region][open_group], open_applied[open_region - 1]);
     end else if (open_kind != ACCESS_NONE) begin
       for (int r = 1; r <= REGIONS; r++) begin
         if (open_touches(r, open_group)) begin
           count_set[r][open_group].delete();
           count_set[r][open_group].push_back(open_value);
-          set_union(count_set[r][open_group], open_applied[r - 1]);
+          count_set[r][open_group] = value_sets::set_union(count_set[r][open_group], open_applied[r - 1]);
         end
       end
     end
     open_kind = ACCESS_NONE;
+  endfunction
+
+  function automatic void check_switch(replay_record entry, int g, group_mask_t observed, group_mask_t expect_old);
+    if (open_kind == ACCESS_SCALER) begin
+      entry.switch_req = open_req;
+      entry.switch_rsp = open_rsp;
+    end
+    if (!entry.keep_switches(mask_model, g, observed))
+      fail($sformatf("record %0d group %0d mask %h fits no single scaler switch (old values give %h, switch pairs %s)", entry.id, g,
+                     observed, expect_old, entry.candidate_text()));
   endfunction
 
   // hit of one group: check masks, latency, counts
@@ -289,7 +359,9 @@ module mte_channel_tb;
       expect_new = mask_model.group_hits(entry.rec, g);
       mask_model.set_word(open_column, open_word, keep);
     end
-    if (open_kind == ACCESS_COMMIT && !early) begin
+    if (entry.switching) begin
+      check_switch(entry, g, observed, expect_old);
+    end else if (open_kind == ACCESS_COMMIT && !early) begin
       if (observed == expect_new && expect_new != expect_old) open_switched = 1'b1;
       else if (observed == expect_old && expect_new != expect_old && open_switched)
         fail($sformatf("record %0d group %0d went back to the mask before the commit", entry.id, g));
@@ -311,17 +383,17 @@ module mte_channel_tb;
       cg = entry.rec.column_group(g);
       increment = lanes_with(observed, r);
       if (open_kind != ACCESS_NONE && open_kind != ACCESS_COMMIT && open_touches(r, cg) && !early) begin
-        int unsigned switched[$];
+        value_set_t switched;
         if (open_kind == ACCESS_COUNT_READ) begin
-          set_union(open_read_seen, count_set[r][cg]);
+          open_read_seen = value_sets::set_union(open_read_seen, count_set[r][cg]);
           switched = count_set[r][cg];
         end else begin
           switched.push_back(open_value);
         end
-        set_union(open_applied[r - 1], switched);
-        set_add(open_applied[r - 1], increment);
+        open_applied[r - 1] = value_sets::set_add(value_sets::set_union(open_applied[r - 1], switched), increment);
       end
-      set_add(count_set[r][cg], increment);
+      if (count_set[r][cg].size() == 1) count_set[r][cg][0] = add_count(count_set[r][cg][0], increment);
+      else count_set[r][cg] = value_sets::set_add(count_set[r][cg], increment);
     end
 
     groups_checked++;
@@ -341,6 +413,12 @@ module mte_channel_tb;
   initial begin
     #(ring_phase_ns * 1.0ns);
     forever #(ring_half_ns * 1.0ns) ring_clk = ~ring_clk;
+  end
+
+  always @(negedge core_rst_n) begin
+    previous_sweep_end_time = sweep_end_time;
+    reset_start_time = $realtime;
+    sweep_end_time = 1.0e12;
   end
 
   // core-side monitor
@@ -372,6 +450,7 @@ module mte_channel_tb;
         core_in_reset <= 1'b0;
         core_reset_end = edge_now;
         core_was_reset = 1'b1;
+        sweep_end_time = $realtime + SWEEP_CYCLES * period_ns;
       end
       if (!core_in_reset && core_was_reset && edge_now - core_reset_end < SWEEP_CYCLES) begin
         if (replay_ready) fail($sformatf("replay_ready high %0d cycles after the core reset", edge_now - core_reset_end));
@@ -478,6 +557,7 @@ module mte_channel_tb;
         flit.data = ring_out_data;
         flit.ring_cycle = ring_cyc;
         flit.core_cycle = cyc;
+        flit.time_seen = $realtime;
         ring_seen.push_back(flit);
       end
     end
@@ -509,6 +589,7 @@ module mte_channel_tb;
     ring_in_addr = addr;
     ring_in_data = data;
     @(posedge ring_clk);
+    ring_claim_time = $realtime;
     #(ring_half_ns * 0.5ns);
     ring_in_valid = 1'b0;
     ring_in_kind = '0;
@@ -523,6 +604,7 @@ module mte_channel_tb;
     int addr;
     int unsigned data;
     int bound;
+    bit opens;
   } ring_request_t;
   ring_request_t ring_requests[$];
   int ring_issued = 0;
@@ -530,6 +612,14 @@ module mte_channel_tb;
   bit ring_result_got;
   bit ring_result_error;
   int unsigned ring_result_data;
+  realtime ring_result_claim;
+  realtime ring_result_answer;
+  int ring_result_sent_cycle;
+  int ring_result_answer_cycle;
+  realtime ring_claim_time;
+  int ring_accesses = 0;
+  int ring_error_answers = 0;
+  int window_errors = 0;
 
   initial begin
     forever begin
@@ -547,9 +637,14 @@ module mte_channel_tb;
         ring_seen.delete();
       end
       resets = ring_resets;
-      open_req = cyc;
-      open_rsp = -1;
+      ring_result_sent_cycle = cyc;
+      ring_result_answer_cycle = -1;
+      if (request.opens) begin
+        open_req = cyc;
+        open_rsp = -1;
+      end
       ring_send(request.write ? KIND_WRITE : KIND_READ, 4'd0, 14'(request.addr), request.data);
+      ring_result_claim = ring_claim_time;
       got = 1'b0;
       cycles = 1;
       while (!got && cycles <= request.bound && resets == ring_resets) begin
@@ -574,20 +669,34 @@ module mte_channel_tb;
         ring_result_data = flit.data;
         if ((ring_result_error || request.write) && flit.data != 0)
           fail($sformatf("response data %h for a write or error at %h", flit.data, request.addr));
-        open_rsp = flit.core_cycle;
+        ring_result_answer = flit.time_seen;
+        ring_result_answer_cycle = flit.core_cycle;
+        ring_accesses++;
+        if (ring_result_error) ring_error_answers++;
+
+        // the open access takes its outcome before the monitor can settle it
+        if (request.opens) begin
+          if (ring_result_error) open_kind = ACCESS_NONE;
+          else if (open_kind == ACCESS_COUNT_READ) open_value = flit.data;
+          open_rsp = flit.core_cycle;
+        end
+      end else if (request.opens) begin
+        open_kind = ACCESS_NONE;
       end
       ring_done++;
     end
   end
 
   // one access; got is low when a reset dropped it or no response came within bound
-  task automatic ring_try(bit write, int addr, int unsigned data, int bound, output bit got, output bit error, output int unsigned rdata);
+  task automatic ring_try(bit write, int addr, int unsigned data, int bound, output bit got, output bit error, output int unsigned rdata,
+                          input bit opens = 1'b0);
     ring_request_t request;
     int ticket;
     request.write = write;
     request.addr = addr;
     request.data = data;
     request.bound = bound;
+    request.opens = opens;
     ticket = ring_issued++;
     ring_requests.push_back(request);
     while (ring_done <= ticket) @(posedge ring_clk);
@@ -610,45 +719,65 @@ module mte_channel_tb;
 
   task automatic ring_access(bit write, int addr, int unsigned data, output bit error, output int unsigned rdata);
     bit got;
+    bit opens;
 
     if (!opening) settle_open();
+    opens = opening;
     opening = 1'b0;
-    ring_try(write, addr, data, RING_BOUND, got, error, rdata);
-    if (!got) begin
-      fail($sformatf("no response to %s of %h in %0d ring cycles", write ? "write" : "read", addr, RING_BOUND));
-      open_kind = ACCESS_NONE;
-    end
-    if (error) open_kind = ACCESS_NONE;
+    ring_try(write, addr, data, RING_BOUND, got, error, rdata, opens);
+    if (!got) fail($sformatf("no response to %s of %h in %0d ring cycles", write ? "write" : "read", addr, RING_BOUND));
   endtask
 
-  task automatic expect_access(bit write, int addr, int unsigned data, bit want_error, output int unsigned rdata);
-    bit error;
+  // addresses served by the core side
+  function automatic bit core_side(int addr);
+    return addr == ADDR_OFFSET || addr == ADDR_GAIN || addr == ADDR_MASK_COMMIT || addr[13:12] == 2'b01 || addr[13:10] == 4'b1000
+        || addr[13:6] == 8'h90;
+  endfunction
+
+  // busy window of the last core reset: 1 the error flag is required, 2 either answer is allowed
+  function automatic int reset_window(realtime claim, realtime answer);
+    realtime settle;
+    settle = 6.0 * ring_half_ns;
+    if (claim >= reset_start_time && claim < sweep_end_time) return 1;
+    if (claim < reset_start_time && answer > reset_start_time) return 2;
+    if (claim >= sweep_end_time && claim <= sweep_end_time + settle) return 2;
+    if (claim >= previous_sweep_end_time && claim <= previous_sweep_end_time + settle) return 2;
+    return 0;
+  endfunction
+
+  task automatic expect_access(bit write, int addr, int unsigned data, bit want_error, output int unsigned rdata, output bit error);
+    int window;
     ring_access(write, addr, data, error, rdata);
-    if (error != want_error) begin
+    window = core_side(addr) ? reset_window(ring_result_claim, ring_result_answer) : 0;
+    if (window == 2 && !want_error && error) begin
+      window_errors++;
+      $display("%s of %h claimed %0.1f ns after the sweep answered with the error flag", write ? "write" : "read", addr,
+               ring_result_claim - sweep_end_time);
+    end else if (error != (want_error || window == 1)) begin
       string answer;
-      string what;
-      answer = "done";
-      what = "read";
-      if (error) answer = "with the error flag";
-      if (write) what = "write";
-      fail($sformatf("%s of %h answered %s", what, addr, answer));
+      answer = error ? "with the error flag" : "done";
+      fail($sformatf("%s of %h answered %s (claimed at %0.1f ns, core reset at %0.1f ns, sweep end %0.1f ns)", write ? "write" : "read",
+                     addr, answer, ring_result_claim, reset_start_time, sweep_end_time));
     end
   endtask
 
   task automatic write_ok(int addr, int unsigned data);
     int unsigned rdata;
-    expect_access(1'b1, addr, data, 1'b0, rdata);
+    bit error;
+    expect_access(1'b1, addr, data, 1'b0, rdata, error);
   endtask
 
   task automatic read_check(int addr, int unsigned want);
     int unsigned rdata;
-    expect_access(1'b0, addr, 0, 1'b0, rdata);
-    if (rdata !== want) fail($sformatf("read of %h gave %h, expected %h", addr, rdata, want));
+    bit error;
+    expect_access(1'b0, addr, 0, 1'b0, rdata, error);
+    if (!error && rdata !== want) fail($sformatf("read of %h gave %h, expected %h", addr, rdata, want));
   endtask
 
   task automatic expect_error(bit write, int addr, int unsigned data);
     int unsigned rdata;
-    expect_access(write, addr, data, 1'b1, rdata);
+    bit error;
+    expect_access(write, addr, data, 1'b1, rdata, error);
   endtask
 
   // configuration, only while the replay port is idle
@@ -742,9 +871,11 @@ module mte_channel_tb;
 
   task automatic check_count(int r, int g);
     int unsigned rdata;
-    expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata);
-    if (!set_has(count_set[r][g], rdata))
-      fail($sformatf("count r%0d g%0d read %0d, expected %s", r, g, rdata, set_text(count_set[r][g])));
+    bit error;
+    expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata, error);
+    if (error) return;
+    if (!value_sets::set_has(count_set[r][g], rdata))
+      fail($sformatf("count r%0d g%0d read %0d, expected %s", r, g, rdata, value_sets::set_text(count_set[r][g])));
     else set_one(r, g, rdata);
   endtask
 
@@ -780,9 +911,9 @@ module mte_channel_tb;
 
   task automatic count_read(int r, int g);
     int unsigned rdata;
+    bit error;
     open_count_access(ACCESS_COUNT_READ, r, g, 0);
-    expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata);
-    open_value = rdata;
+    expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata, error);
   endtask
 
   // traces
@@ -883,9 +1014,11 @@ module mte_channel_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // until the ring side has seen the sweep end
   task automatic wait_sweep();
     while (core_in_reset || !core_rst_n) @(posedge clk);
     while (cyc + 1 - core_reset_end < SWEEP_CYCLES + 4) @(posedge clk);
+    while ($realtime <= sweep_end_time + 6.0 * ring_half_ns) @(posedge clk);
   endtask
 
   task automatic startup();
@@ -910,6 +1043,9 @@ module mte_channel_tb;
     ring_cycles(4);
     if (ring_seen.size() != 0) fail($sformatf("%0d unexpected flits at the end", ring_seen.size()));
     $display("groups checked %0d, largest latency %0d, slowest ring access %0d ring cycles", groups_checked, latency_max, ring_latency_max);
+    $display("pairs accepted %0d, ring answers %0d (%0d with the error flag, %0d of them allowed after a sweep), ring resets %0d, scaler switches %0d",
+             accept_count, ring_accesses, ring_error_answers, window_errors, ring_resets, scaler_switches);
+    $display("latency histogram %p", latency_hist);
     if (groups_checked == 0 && test_name != "ring_reset") fail("no group was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -1214,6 +1350,61 @@ module mte_channel_tb;
     read_check(ADDR_OFFSET, offset_model);
   endtask
 
+  // OFFSET or GAIN write in the middle of the record being driven, or once its last pair is offered
+  task automatic scaler_under_replay(bit at_last);
+    replay_record entry;
+    bit gain_write;
+    int value;
+    int new_offset;
+    int new_gain;
+
+    settle_open();
+    entry = driving;
+    if (entry == null || driving_pair < 0 || play_queue.size() != 0) return;
+    if (at_last) begin
+      while (driving == entry && driving_pair >= 0 && driving_pair < entry.rec.pairs() - 1) @(posedge clk);
+      core_cycles(urange(0, 3));
+      if (driving != entry || driving_pair < 0) return;
+    end
+    gain_write = urange(0, 1);
+    new_offset = offset_model;
+    new_gain = gain_model;
+    if (gain_write) begin
+      value = (gain_model > 160) ? urange(60, 100) : urange(200, 300);
+      new_gain = value;
+    end else begin
+      value = (offset_model > 100) ? urange(0, 40) : urange(120, 260);
+      new_offset = value;
+    end
+    entry.new_offset = new_offset;
+    entry.new_gain = new_gain;
+    entry.switch_req = cyc;
+    entry.switch_rsp = -1;
+    entry.candidates.delete();
+    for (int k = 0; k <= entry.rec.pairs(); k++) entry.candidates.push_back(k);
+    entry.switching = 1'b1;
+    switch_entry = entry;
+    opening = 1'b1;
+    open_req = cyc;
+    open_rsp = -1;
+    open_kind = ACCESS_SCALER;
+    write_ok(gain_write ? ADDR_GAIN : ADDR_OFFSET, value);
+    entry.switch_req = open_req;
+    entry.switch_rsp = open_rsp;
+    offset_model = new_offset;
+    gain_model = new_gain;
+    wait_idle();
+
+    // every pair is accepted now
+    entry.prune_switch();
+    $display("record %0d: %s %0d written at cycle %0d, answered at %0d, pairs %0d, switch at pair %s", entry.id, gain_write ? "GAIN" : "OFFSET",
+             value, entry.switch_req, entry.switch_rsp, entry.rec.pairs(), entry.candidate_text());
+    if (entry.candidates.size() == 0) fail($sformatf("record %0d: no scaler switch fits the acceptance times and masks", entry.id));
+    if (entry.switch_rsp < 0) fail($sformatf("record %0d: scaler write never answered", entry.id));
+    scaler_switches++;
+    read_check(gain_write ? ADDR_GAIN : ADDR_OFFSET, value);
+  endtask
+
   // core-side accesses against full-rate replay
   task automatic ring_under_replay(int rounds);
     for (int i = 0; i < rounds; i++) begin
@@ -1224,8 +1415,9 @@ module mte_channel_tb;
       count_write(region, group, 40000 + i, 1'b0);
       void'(play(mixed_record(urange(100, 260))));
       while (play_queue.size() != 0 || driving_pair < 0) @(posedge clk);
+      if (i % 2 == 1) scaler_under_replay(i % 4 == 3);
       count_read(region, group);
-      for (int j = 0; j < 3 && driving_pair >= 0; j++) begin
+      for (int j = 0; j < 3 && driving_pair >= 0 && i % 2 == 0; j++) begin
         case (urange(0, 5))
           0: count_read(urange(1, 15), urange(0, 63));
           1: count_write(urange(1, 15), urange(0, 63), urange(0, 65535), 1'b1);
@@ -1253,6 +1445,7 @@ module mte_channel_tb;
     ring_under_replay(4);
     gap_max = 0;
     check_all_counts();
+    if (scaler_switches == 0) fail("no scaler write met a running record");
   endtask
 
   // traces for the reset runs stay in words 1 and 2
@@ -1305,9 +1498,13 @@ module mte_channel_tb;
           while (core_rst_n) @(posedge clk);
           while (!core_rst_n) @(posedge clk);
           expect_error(1'b1, count_address(3, 3), 32'h33);
-          $display("count write sent %0d cycles after the core reset, answered after %0d", open_req - core_reset_end, open_rsp - core_reset_end);
+          $display("count write sent %0d cycles after the core reset, answered after %0d", ring_result_sent_cycle - core_reset_end,
+                   ring_result_answer_cycle - core_reset_end);
           read_check(ADDR_STAGED, 4'b1010);
           read_check(ADDR_MASK_DATA + 1, 32'h1111_0000 + round);
+
+          // back-to-back reads across the end of the sweep
+          while ($realtime < sweep_end_time + 10.0 * ring_half_ns) read_check(ADDR_OFFSET, OFFSET_RESET);
         end
       join
       wait_idle();
@@ -1322,29 +1519,68 @@ module mte_channel_tb;
       play_wait(banded_record(urange(30, 120)));
     end
 
-    // reset swept over the cycles of one core-side access
-    for (int delay = 0; delay < 40; delay += 2) begin
+    // reset swept over the cycles of one core-side access, a count write or a mask commit
+    for (int step = 0; step < 72; step++) begin
+      int delay;
+      int window;
       int r;
       int g;
+      int column;
+      int w;
+      bit commit;
+      bit read_error;
+      string access;
+      string answer;
+      bit [127:0] data;
+      bit [127:0] old_word;
+      delay = step & ~1;
+      commit = step[0];
       r = 1 + delay % 15;
       g = delay;
+      column = urange(0, 255);
+      w = urange(0, 3);
+      data = random_word();
+      old_word = mask_model.word(column, w);
       wait_idle();
       settle_open();
+      if (commit) stage_word(data);
       fork
-        ring_try(1'b1, count_address(r, g), 16'h4000 + delay, RING_BOUND + 12, got, error, rdata);
+        if (commit) ring_try(1'b1, ADDR_MASK_COMMIT, mask_model.commit_address(column, w), RING_BOUND + 12, got, error, rdata);
+        else ring_try(1'b1, count_address(r, g), 16'h4000 + delay, RING_BOUND + 12, got, error, rdata);
         begin
-          @(posedge ring_clk);
           core_cycles(delay);
           core_reset_pulse();
         end
       join
-      if (!got) fail($sformatf("no response to a count write with a core reset %0d cycles in", delay));
+      window = got ? reset_window(ring_result_claim, ring_result_answer) : 0;
+      access = commit ? "mask commit" : "count write";
+      answer = !got ? "no answer" : error ? "error" : "done";
+      $display("core reset %0d cycles into a %s: %s, claimed %0.1f ns and answered %0.1f ns after the reset, window %0d", delay, access,
+               answer, ring_result_claim - reset_start_time, ring_result_answer - reset_start_time, window);
+      if (!got) fail($sformatf("no response to a %s with a core reset %0d cycles in", commit ? "commit" : "count write", delay));
+      if (window == 1 && !error) fail($sformatf("access claimed in the core reset or sweep answered done (delay %0d)", delay));
+      if (window == 0 && error) fail($sformatf("access answered before the core reset has the error flag (delay %0d)", delay));
       wait_sweep();
-      expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata);
-      if (error && rdata != 0) fail($sformatf("count write answered with the error flag took effect (%h)", rdata));
-      if (!error && rdata != 0 && rdata != 16'h4000 + delay) fail($sformatf("count write under reset left %h", rdata));
-      set_one(r, g, rdata);
-      $display("core reset %0d cycles into a count write: %s, count %h", delay, error ? "error" : "done", rdata);
+
+      // the sweep clears every count, the mask keeps a commit that took effect
+      if (commit) begin
+        bit [127:0] read_word;
+        for (int p = 0; p < 4; p++) begin
+          expect_access(1'b0, ADDR_MASK_READ + (mask_model.commit_address(column, w) << 2) + p, 0, 1'b0, rdata, read_error);
+          read_word[32 * p +: 32] = rdata;
+        end
+        $display("  mask word %0d/%0d %s", column, w, read_word == data ? "new" : read_word == old_word ? "old" : "neither");
+        if (read_word != data && (!error || read_word != old_word))
+          fail($sformatf("commit answered %s under a core reset left word %0d/%0d at %h (old %h, new %h)", error ? "with the error flag" : "done",
+                         column, w, read_word, old_word, data));
+        if (read_word == data && window == 1) fail($sformatf("commit claimed in the core reset or sweep took effect (delay %0d)", delay));
+        mask_model.set_word(column, w, read_word);
+        read_check(ADDR_STAGED, error ? 4'hf : 4'h0);
+      end else begin
+        expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata, read_error);
+        if (rdata != 0) fail($sformatf("count write under a core reset left %h after the sweep", rdata));
+        set_one(r, g, rdata);
+      end
     end
 
     play_wait(banded_record(100));
@@ -1415,7 +1651,7 @@ module mte_channel_tb;
         ring_seen.delete();
 
         // first cycle after the reset, then settle the value
-        expect_access(1'b0, addr, 0, 1'b0, rdata);
+        expect_access(1'b0, addr, 0, 1'b0, rdata, error);
         if (kind != 2 && rdata != old_value && rdata != new_value)
           fail($sformatf("ring reset %0d cycles into a write left %h (old %h, new %h)", delay, rdata, old_value, new_value));
         if (kind == 2 && rdata != old_value) fail($sformatf("gain read after ring reset gave %h", rdata));
