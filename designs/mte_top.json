@@ -79,7 +79,8 @@
   "model": "model/mte_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mte_channel"
   ],
   "platform": "asap7",
   "flow": {
