@@ -40,6 +40,9 @@ A transfer takes place at a rising edge of ``clk`` at which ``replay_valid`` and
 The source must keep ``replay_data``, ``replay_first`` and ``replay_last`` stable while ``replay_valid`` is high and the transfer has not taken place, and must not lower ``replay_valid`` before it.
 ``replay_valid`` may rise at any time and does not depend on ``replay_ready``.
 
+Each reset takes effect in its domain four cycles after it reaches the pin, through the synchronizer and the two distribution stages, and ends as long after the pin rises.
+A transfer or host request taken in the four cycles after a reset pin falls may be lost, so a source stops before it pulls the reset.
+
 A host request is taken at a rising edge of ``ring_clk`` at which ``ring_req_valid`` and ``ring_req_ready`` are both high.
 Only one request is in flight, so ``ring_req_ready`` stays low from then until the cycle after the response.
 The response has no backpressure.
@@ -123,6 +126,7 @@ Top registers
 Addresses are those of ``ring_req_addr`` with ``ring_req_target`` 8.
 Targets 9 to 15 are answered with the error flag.
 These registers are on ``clk`` and are reached through the same handshake as a channel's core side, so an access that starts during a core reset is answered with the error flag.
+They have no sweep, so an access after the core reset has ended at the top is answered normally.
 
 ================= ===================== ====== ==== ====================================================================
 Address           Name                  Access Bits Function
