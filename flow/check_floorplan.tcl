@@ -36,6 +36,48 @@ set core [$design getCoreArea]
 verdict [expr {abs([microns [$die dx]] - $target(die_width)) < 0.001 && abs([microns [$die dy]] - $target(die_height)) < 0.001}] \
   "die [microns [$die dx]] x [microns [$die dy]] um, target $target(die_width) x $target(die_height)"
 
+# a polygon die: its corners, and a core that is the outline less its inset
+set core_area [expr {double([$core dx]) * [$core dy]}]
+if {[info exists target(outline)]} {
+  set corners {}
+  set points [[$design getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend corners [microns [$point getX]] [microns [$point getY]]
+  }
+  if {[lrange $corners 0 1] eq [lrange $corners end-1 end]} {
+    set corners [lrange $corners 0 end-2]
+  }
+  set planned {}
+  foreach value $target(outline) {
+    lappend planned [format %.3f $value]
+  }
+  set same [expr {[llength $corners] == [llength $planned]}]
+  foreach {x y} $planned {
+    set found 0
+    foreach {cx cy} $corners {
+      if {$cx == $x && $cy == $y} {
+        set found 1
+      }
+    }
+    set same [expr {$same && $found}]
+  }
+  verdict $same "outline corners $corners, target $planned"
+  set area 0.0
+  set perimeter 0.0
+  set count [expr {[llength $target(outline)] / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    set j [expr {($i + 1) % $count}]
+    lassign [lrange $target(outline) [expr {2 * $i}] [expr {2 * $i + 1}]] x0 y0
+    lassign [lrange $target(outline) [expr {2 * $j}] [expr {2 * $j + 1}]] x1 y1
+    set area [expr {$area + $x0 * $y1 - $x1 * $y0}]
+    set perimeter [expr {$perimeter + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  # a rectilinear outline has four more convex corners than concave ones
+  set inset $target(core_inset)
+  set core_area [expr {(abs($area) / 2 - $perimeter * $inset + 4 * $inset * $inset) * $dbu * $dbu}]
+}
+
 set counted 0.0
 set macros {}
 foreach inst [$design getInsts] {
@@ -48,7 +90,7 @@ foreach inst [$design getInsts] {
     lappend macros $inst
   }
 }
-set utilization [expr {100.0 * $counted / (double([$core dx]) * [$core dy])}]
+set utilization [expr {100.0 * $counted / $core_area}]
 verdict [expr {$utilization >= $target(utilization_min) && $utilization <= $target(utilization_max)}] \
   [format "utilization %.1f%%, target %.1f%% within %.1f to %.1f" $utilization $target(utilization) $target(utilization_min) $target(utilization_max)]
 
@@ -81,6 +123,20 @@ foreach inst $macros {
   }
 }
 
+# planned places, where the block names them by column and row
+if {[info exists target(partitions)]} {
+  foreach {name column row orient} $target(partitions) {
+    set inst [$design findInst $name]
+    lassign [$inst getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set planned_x [lindex $target(columns) $column]
+    set planned_y [lindex $target(rows) $row]
+    verdict [expr {[$inst getOrient] eq $orient && abs($x - $planned_x) < 0.05 && abs($y - $planned_y) < 0.05}] \
+      "$name at ($x, $y) [$inst getOrient], target ([format %.3f $planned_x], [format %.3f $planned_y]) $orient"
+  }
+}
+
 # keep-outs
 set intruders 0
 foreach inst [$design getInsts] {
@@ -109,10 +165,16 @@ proc side_of {bterm} {
   if {[$box yMin] == [$die yMin]} { return south }
   if {[$box xMin] == [$die xMin]} { return west }
   if {[$box xMax] == [$die xMax]} { return east }
+  if {[info exists ::target(notch_x)]} {
+    set notch_x [expr {round($::target(notch_x) * $::dbu)}]
+    set notch_y [expr {round($::target(notch_y) * $::dbu)}]
+    if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} { return notch_south }
+    if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} { return notch_west }
+  }
   return inside
 }
 set sided {}
-foreach side {north south east west} {
+foreach side {north south east west notch_south notch_west} {
   if {![info exists target(pins,$side)]} {
     continue
   }

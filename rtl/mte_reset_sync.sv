@@ -1,7 +1,9 @@
-module mte_reset_sync (
-  input  logic clk,
-  input  logic rst_pin_n,
-  output logic rst_n
+module mte_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_pin_n,
+  output logic [COPIES-1:0] rst_n
 );
 
   logic meta;
@@ -14,10 +16,11 @@ module mte_reset_sync (
     synced <= meta;
   end
 
-  // distribution stages
+  // distribution stages; the last one is copied for each far load, so that each
+  // copy can sit beside its partition
   always_ff @(posedge clk) begin
     spread <= synced;
-    rst_n  <= spread;
+    rst_n  <= {COPIES{spread}};
   end
 
 endmodule

@@ -28,6 +28,7 @@ module mte_top (
 );
 
   logic                core_rst_sync_n;
+  logic [7:0]          channel_rst_n;
   logic                ring_rst_sync_n;
 
   logic [6:0]          sweep_left;
@@ -69,10 +70,13 @@ module mte_top (
   assign scan_out[17:16] = 2'b00;
 
   // resets
-  mte_reset_sync u_core_reset (
+  // copy 8 serves the hub, copy k channel k
+  mte_reset_sync #(
+    .COPIES (9)
+  ) u_core_reset (
     .clk       (clk),
     .rst_pin_n (core_rst_n),
-    .rst_n     (core_rst_sync_n)
+    .rst_n     ({core_rst_sync_n, channel_rst_n})
   );
 
   mte_reset_sync u_ring_reset (
@@ -152,7 +156,7 @@ module mte_top (
   mte_channel u_channel_0 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[0]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[0]),
     .replay_first   (channel_data[0][20]),
@@ -179,7 +183,7 @@ module mte_top (
   mte_channel u_channel_1 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[1]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[1]),
     .replay_first   (channel_data[1][20]),
@@ -206,7 +210,7 @@ module mte_top (
   mte_channel u_channel_2 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[2]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[2]),
     .replay_first   (channel_data[2][20]),
@@ -233,7 +237,7 @@ module mte_top (
   mte_channel u_channel_3 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[3]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[3]),
     .replay_first   (channel_data[3][20]),
@@ -260,7 +264,7 @@ module mte_top (
   mte_channel u_channel_4 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[4]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[4]),
     .replay_first   (channel_data[4][20]),
@@ -287,7 +291,7 @@ module mte_top (
   mte_channel u_channel_5 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[5]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[5]),
     .replay_first   (channel_data[5][20]),
@@ -314,7 +318,7 @@ module mte_top (
   mte_channel u_channel_6 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[6]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[6]),
     .replay_first   (channel_data[6][20]),
@@ -341,7 +345,7 @@ module mte_top (
   mte_channel u_channel_7 (
     .clk            (clk),
     .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (channel_rst_n[7]),
     .ring_rst_n     (ring_rst_sync_n),
     .replay_valid   (channel_valid[7]),
     .replay_first   (channel_data[7][20]),

@@ -64,10 +64,28 @@ module mte_totals (
   end
 
   // saturating totals, a ring write wins over hits
+  // the increment is at most 32, so the upper bits are written as an incrementer
+  // whose prefix ANDs come straight from the register, not as a 32-bit carry chain
   for (genvar r = 1; r <= 15; r++) begin : g_total
+    logic [6:0]  low;
+    logic [25:0] ones_below;
     logic [32:0] sum;
 
-    assign sum = {1'b0, total[r]} + 33'(increment[r]);
+    assign low = {1'b0, total[r][5:0]} + {1'b0, increment[r]};
+
+    assign ones_below[0] = 1'b1;
+
+    for (genvar i = 1; i < 26; i++) begin : g_ones
+      assign ones_below[i] = &total[r][5+i:6];
+    end
+
+    always_comb begin
+      sum[5:0] = low[5:0];
+      for (int i = 0; i < 26; i++) begin
+        sum[6+i] = total[r][6+i] ^ (low[6] & ones_below[i]);
+      end
+      sum[32] = low[6] & ones_below[25] & total[r][31];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
