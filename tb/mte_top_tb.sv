@@ -12,6 +12,10 @@ module mte_top_tb;
   localparam int HIT_LOOSE = 600;
   localparam int ACCESS_MAX = 40;
   localparam int TOP_DEPTH = 6;
+  localparam int SWEEP_CYCLES = 64;
+
+  // ring position of each channel
+  localparam int RING_POSITION[8] = '{1, 0, 6, 7, 2, 5, 3, 4};
 
   // channel registers
   localparam int OFFSET_ADDR = 'h0000;
@@ -147,6 +151,7 @@ module mte_top_tb;
   endfunction
 
   // model state
+  // mask contents survive every reset and power up random, so only words loaded by the run are judged
   mte_mask mask_image[CHANNELS];
   bit word_known[CHANNELS][COLUMNS][4];
   mte_counts counts[CHANNELS];
@@ -182,9 +187,22 @@ module mte_top_tb;
   longint ring_high_edge;
   bit ring_seen;
 
+  // times at which the partitions' core reset falls and their sweep ends
+  realtime reset_start_time;
+  realtime sweep_end_time;
+  realtime previous_sweep_end_time;
+
   always @(posedge clk) begin
-    if (!core_rst_n && core_seen) core_low_edge <= cycle + 1;
-    if (core_rst_n && !core_seen) core_high_edge <= cycle + 1;
+    if (!core_rst_n && core_seen) begin
+      core_low_edge <= cycle + 1;
+      reset_start_time = $realtime + 3.0 * period_ns;
+      previous_sweep_end_time = sweep_end_time;
+      sweep_end_time = 1.0e12;
+    end
+    if (core_rst_n && !core_seen) begin
+      core_high_edge <= cycle + 1;
+      sweep_end_time = $realtime + (4.0 + SWEEP_CYCLES) * period_ns;
+    end
     core_seen <= core_rst_n;
   end
 
@@ -313,8 +331,9 @@ module mte_top_tb;
     end
   endfunction
 
+  // one-word groups of a record that starts on an empty pipeline leave the hub exactly HIT_MIN edges after the pins
   function automatic bit exact_group(play_record r, int g);
-    if (!r.clean || g + 2 >= r.pairs()) return 0;
+    if (!r.clean || g + 2 >= r.pairs() - 1) return 0;
     if (drain_busy[r.channel] != 0 || drain_until[r.channel] >= r.accepted_at[0]) return 0;
     for (int h = 0; h <= g; h++) if (!r.group_single[h]) return 0;
     return 1;
@@ -385,12 +404,21 @@ module mte_top_tb;
             latency = int'(cycle - r.accepted_at[r.completing_pair(expect_q[k][found].group)]);
             if (latency > worst_hit_latency && r.strict) worst_hit_latency = latency;
             if (expect_q[k][found].exact) hits_matched_exact++;
+            if (debug) $display("  clk %0d trig_hit %0d: group %0d of record %0d, latency %0d", cycle, k,
+                                          expect_q[k][found].group, expect_q[k][found].record, latency);
             for (int i = 0; i <= found; i++) void'(expect_q[k].pop_front());
           end
         end
       end
     end
   end
+
+  // trig_hit edges of one channel, for checks that map groups by order
+  bit watch_on;
+  int watch_channel;
+  longint watched_hits[$];
+
+  always @(negedge clk) if (running && watch_on && trig_hit[watch_channel]) watched_hits.push_back(cycle);
 
   // trig_fail follows trig_hit by one cycle and falls only on a clear or a reset
   bit [7:0] hit_before;
@@ -405,13 +433,13 @@ module mte_top_tb;
       if (cycle > fail_ignore_until && cycle > core_low_edge + 4 && !core_in_reset(cycle - 1)) begin
         if (core_in_reset(cycle)) begin
           if (trig_fail !== 1'b0) fail("trig_fail is not low in core reset");
-        end else if (|hit_before) begin
-          if (trig_fail !== 1'b1) fail("trig_fail did not follow trig_hit");
-        end else if (!fail_before) begin
-          if (trig_fail !== 1'b0) fail("trig_fail rose without a trig_hit");
-        end else if (trig_fail !== 1'b1) begin
-          if (fail_clears == 0) fail("trig_fail fell without a clear");
+        end else if (trig_fail !== trig_fail_next(fail_before, hit_before, 0)) begin
+          // the cycle of a clear is not seen at the pins, so a clear in flight may act in any one cycle
+          if (fail_clears == 0 || trig_fail !== trig_fail_next(fail_before, hit_before, 1))
+            fail($sformatf("trig_fail %0d after trig_fail %0d and trig_hit %02h", trig_fail, fail_before, hit_before));
           else if (fail_falls > 0) fail("trig_fail fell twice for one clear");
+          else if (trig_hit !== 8'h00) fail("a clear won over a hit that reached the hub in its cycle");
+          if (debug) $display("  trig_fail cleared at clk %0d, trig_hit %02h then %02h", cycle, hit_before, trig_hit);
           fail_falls++;
         end
       end
@@ -435,7 +463,13 @@ module mte_top_tb;
   bit host_busy;
   bit rsp_pending;
   longint rsp_accept_edge;
-  realtime rsp_accept_time;
+  realtime rsp_claim_time;
+  longint rsp_accept_cycle;
+  longint access_accept_cycle;
+  longint access_response_cycle;
+  realtime access_claim_time;
+  realtime access_answer_time;
+  int access_took;
   bit rsp_disturbed;
   bit rsp_write;
   longint rsp_edge;
@@ -476,7 +510,8 @@ module mte_top_tb;
         if (rsp_pending) fail("request taken while another is in flight");
         rsp_pending = 1;
         rsp_accept_edge = ring_cycle + 1;
-        rsp_accept_time = $realtime + ring_period_ns / 2.0;
+        rsp_accept_cycle = cycle;
+        rsp_claim_time = (ring_req_target < CHANNELS) ? $realtime + (1 + RING_POSITION[ring_req_target[2:0]]) * ring_period_ns : $realtime;
         rsp_write = ring_req_write;
         rsp_disturbed = !core_rst_n || !ring_rst_n || $realtime < core_quiet_time;
         accesses++;
@@ -530,6 +565,15 @@ module mte_top_tb;
     end
     dropped = !(ring_rsp_valid === 1'b1);
     rdata = ring_rsp_rdata;
+
+    // the station answered when its flit left it, 8 - position edges before the response
+    access_claim_time = rsp_claim_time;
+    access_answer_time = 1.0e12;
+    access_took = int'(ring_cycle - rsp_accept_edge);
+    access_accept_cycle = rsp_accept_cycle;
+    access_response_cycle = cycle;
+    if (!dropped && target < CHANNELS)
+      access_answer_time = $realtime - ring_period_ns / 2.0 - (8 - RING_POSITION[target]) * ring_period_ns;
     error = ring_rsp_error;
     if (target < CHANNELS && core_side(addr)) begin
       drain_busy[target]--;
@@ -545,6 +589,18 @@ module mte_top_tb;
 
   function automatic bit core_side(int addr);
     return !(addr == STAGED_ADDR || (addr >= MASK_DATA_ADDR && addr < MASK_DATA_ADDR + 4));
+  endfunction
+
+  // a channel access against the last core reset, from the times its station claims and answers it:
+  // 0 judged as usual, 1 refused with no effect, 2 either outcome
+  function automatic int reset_window(realtime claim, realtime answer);
+    realtime lag;
+    lag = 3.0 * ring_period_ns;
+    if (claim >= reset_start_time && claim < sweep_end_time) return 1;
+    if (claim < reset_start_time && answer > reset_start_time) return 2;
+    if (claim >= sweep_end_time && claim <= sweep_end_time + lag) return 2;
+    if (claim >= previous_sweep_end_time && claim <= previous_sweep_end_time + lag) return 2;
+    return 0;
   endfunction
 
   task automatic ring_write(input int target, input int addr, input bit [31:0] wdata, input bit expect_error = 0);
@@ -928,6 +984,153 @@ module mte_top_tb;
     ring_expect(k, MASK_READ_ADDR + (column << 4) + (w << 2) + p, mask_image[k].part(column, w, p), what);
   endtask
 
+
+  // register writes against a stream of one-pair records on one channel: a scaler setting, a count and a total.
+  // the words of columns 0 to 3 put rows 32 to 47 in region low and rows 48 to 63 in region high, and the new
+  // setting moves the trace from the first band to the second, so every group adds 4 to exactly one of them
+  task automatic check_writes_in_replay();
+    int k;
+    int low;
+    int high;
+    bit use_gain;
+    int code;
+    int n;
+    int first_new;
+    int old_count;
+    int new_count;
+    int fewest;
+    int most;
+    longint count_accept;
+    longint count_response;
+    longint total_accept;
+    longint total_response;
+    bit [31:0] count_value;
+    int written_count;
+    int written_total;
+    bit matched;
+    longint write_accept;
+    longint write_response;
+    bit [127:0] data;
+    bit [31:0] value;
+    bit saved_known[16];
+    int ids[$];
+
+    k = $urandom_range(CHANNELS - 1);
+    low = $urandom_range(1, REGIONS);
+    high = (low + $urandom_range(1, REGIONS - 1) - 1) % REGIONS + 1;
+    data = '0;
+    for (int q = 0; q < WORD_ROWS; q++) data[4 * q +: 4] = 4'((q < 16) ? low : high);
+    for (int c = 0; c < LANES; c++) load_word(k, c, 1, data);
+    use_gain = $urandom_range(1);
+    if (use_gain) begin
+      set_offset_gain(k, 0, 128);
+      code = 320;
+    end else begin
+      set_offset_gain(k, 128, 128);
+      code = 448;
+    end
+    region_enable = 15'(1) << (high - 1);
+    channel_enable = '1;
+    ring_write(HUB, REGION_ENABLE_ADDR, 32'(region_enable));
+    ring_write(HUB, CHANNEL_ENABLE_ADDR, 32'hff);
+    foreach (saved_known[q]) saved_known[q] = total_known[q];
+    ring_write(HUB, low, 0);
+    ring_write(HUB, high, 0);
+    ring_write(k, GROUP_CLEAR_ADDR, 0);
+    wait_clk(40);
+
+    // the stream, with the scaler write early in it
+    n = 80;
+    for (int i = 0; i < n; i++) begin
+      play_record r;
+      r = new(offset_cfg[k], gain_cfg[k]);
+      r.channel = k;
+      r.add_pair(code + $urandom_range(0, 4) - 2, code + $urandom_range(0, 4) - 2);
+      prepare(r);
+      r.group_known[0] = 0;
+      register(r);
+      ids.push_back(r.id);
+      play(r, (i < 36) ? 6 : 0, (i < 36) ? 12 : 1);
+    end
+    watched_hits.delete();
+    watch_channel = k;
+    watch_on = 1;
+    wait_clk($urandom_range(30, 90));
+    if (use_gain) ring_write(k, GAIN_ADDR, 176);
+    else ring_write(k, OFFSET_ADDR, 0);
+    write_accept = access_accept_cycle;
+    write_response = access_response_cycle;
+    wait_clk($urandom_range(10, 40));
+    written_count = $urandom_range(1000, 30000);
+    ring_write(k, COUNT_ADDR + (high << 6), written_count);
+    count_accept = access_accept_cycle;
+    count_response = access_response_cycle;
+    written_total = $urandom_range(100000, 1000000);
+    while (source_q[k].size() > 40) @(negedge clk);
+    ring_write(HUB, high, written_total);
+    total_accept = access_accept_cycle;
+    total_response = access_response_cycle;
+    wait_drained();
+    watch_on = 0;
+
+    // old groups first, then new ones, switching inside the access
+    ring_read(HUB, low, value);
+    old_count = int'(value);
+    if (old_count % 4 != 0) fail($sformatf("TOTAL%0d grew by %0d, not whole groups", low, old_count));
+    old_count /= 4;
+    new_count = n - old_count;
+    ring_expect(k, COUNT_ADDR + (low << 6), 4 * old_count, "COUNT of the old band");
+    for (int i = 0; i < old_count && i < n; i++)
+      if (records[ids[i]].accepted_at[0] > write_response) fail($sformatf("record %0d of %0d accepted after the scaler write answered used the old setting", i, n));
+    for (int i = old_count; i < n; i++)
+      if (i >= 0 && records[ids[i]].accepted_at[0] + 2 <= write_accept)
+        fail($sformatf("record %0d of %0d accepted before the scaler write used the new setting", i, n));
+    if (watched_hits.size() != new_count)
+      fail($sformatf("%0d trig_hit for %0d groups of the new setting", watched_hits.size(), new_count));
+    foreach (watched_hits[j])
+      if (old_count + j < n && watched_hits[j] < records[ids[old_count + j]].accepted_at[0] + HIT_MIN)
+        fail($sformatf("trig_hit %0d at clk %0d before record %0d could arrive, so the switch was not in order", j, watched_hits[j], old_count + j));
+    $display("scaler %s write switched after %0d of %0d records", use_gain ? "GAIN" : "OFFSET", old_count, n);
+
+    // the count write: later groups add to it
+    ring_read(k, COUNT_ADDR + (high << 6), count_value);
+    value = count_value;
+    fewest = 0;
+    most = 0;
+    for (int i = old_count; i < n; i++) begin
+      if (records[ids[i]].accepted_at[0] > count_response) fewest++;
+      if (records[ids[i]].accepted_at[0] + 2 > count_accept) most++;
+    end
+    if (value < written_count + 4 * fewest || value > written_count + 4 * most || (value - written_count) % 4 != 0)
+      fail($sformatf("COUNT after a write of %0d in replay is %0d, expected %s more groups of 4 lanes", written_count, value,
+                     fewest == most ? $sformatf("%0d", fewest) : $sformatf("%0d to %0d", fewest, most)));
+
+    // the total write: the write wins in its cycle, groups that reach the hub later add
+    ring_read(HUB, high, value);
+    matched = 0;
+    for (longint c = total_accept; c <= total_response; c++) begin
+      int later;
+      later = 0;
+      foreach (watched_hits[j]) if (watched_hits[j] > c) later++;
+      if (value == written_total + 4 * later) matched = 1;
+    end
+    if (!matched) fail($sformatf("TOTAL%0d after a write of %0d against hits is %0d", high, written_total, value));
+    if (debug) $display("  count write took %0d of %0d..%0d groups, total write between clk %0d and %0d, %0d hits", (count_value - written_count) / 4,
+                        fewest, most, total_accept, total_response, watched_hits.size());
+
+    // the model takes the values read back
+    foreach (saved_known[q]) total_known[q] = saved_known[q];
+    totals.write(low, 4 * old_count);
+    totals.write(high, value);
+    total_known[low] = 1;
+    total_known[high] = 1;
+    count_known[k][0] = 1;
+    counts[k].clear_group(0);
+    counts[k].write(low, 0, 4 * old_count);
+    counts[k].write(high, 0, count_value);
+    for (int c = 0; c < LANES; c++) mask_image[k].set_word(c, 1, data);
+  endtask
+
   // ring: mask loading, register map and ring order
   task automatic run_ring();
     int order[CHANNELS];
@@ -938,6 +1141,7 @@ module mte_top_tb;
     int region;
     int group;
     int count_value[CHANNELS];
+    int saturating[CHANNELS][$];
 
     power_up();
     for (int k = 0; k < CHANNELS; k++) order[k] = k;
@@ -1023,24 +1227,42 @@ module mte_top_tb;
     end
     order.shuffle();
     foreach (order[i]) ring_expect(order[i], COUNT_ADDR + (region << 6) + group, count_value[order[i]], "COUNT");
+
+    // the other slots of the group stay as they were, in the same count RAM and in the others
+    foreach (order[i]) begin
+      for (int ram = 0; ram < 4; ram++) begin
+        int other;
+        other = region;
+        while (other == region || other == 0) other = 4 * ram + $urandom_range(3);
+        ring_expect(order[i], COUNT_ADDR + (other << 6) + group, counts[order[i]].read(other, group), "COUNT beside a written one");
+      end
+    end
     ring_write(order[0], GROUP_CLEAR_ADDR + group, $urandom);
     counts[order[0]].clear_group(group);
     ring_expect(order[0], COUNT_ADDR + (region << 6) + group, 0, "COUNT after GROUP_CLEAR");
     ring_expect(order[1], COUNT_ADDR + (region << 6) + group, count_value[order[1]], "COUNT of another channel");
 
-    // counts near saturation
+    // counts near saturation, for every region of the rows that the records below reach
     for (int k = 0; k < CHANNELS; k++) begin
+      bit present[16];
       count_value[k] = $urandom_range(1, REGIONS);
-      value = COUNT_MAX - $urandom_range(0, 6);
-      ring_write(k, COUNT_ADDR + (count_value[k] << 6), value);
-      counts[k].write(count_value[k], 0, value);
+      present = '{default: 0};
+      present[count_value[k]] = 1;
+      for (int c = 0; c < LANES; c++) for (int row = 33; row <= 62; row++) present[mask_image[k].region[c][row]] = 1;
+      for (int q = 1; q <= REGIONS; q++) begin
+        if (!present[q]) continue;
+        value = COUNT_MAX - $urandom_range(0, 6);
+        ring_write(k, COUNT_ADDR + (q << 6), value);
+        counts[k].write(q, 0, value);
+        saturating[k].push_back(q);
+      end
     end
 
     // replay through each channel's own mask and scaler
     for (int k = 0; k < CHANNELS; k++) play_known(k, 24, 1, 33.0, 62.0, 2);
     wait_drained();
     for (int k = 0; k < CHANNELS; k++)
-      ring_expect(k, COUNT_ADDR + (count_value[k] << 6), counts[k].read(count_value[k], 0), "COUNT near saturation");
+      foreach (saturating[k][i]) ring_expect(k, COUNT_ADDR + (saturating[k][i] << 6), counts[k].read(saturating[k][i], 0), "COUNT near saturation");
     for (int k = 0; k < CHANNELS; k++) begin
       for (int n = 0; n < 2; n++) begin
         region = $urandom_range(1, REGIONS);
@@ -1048,6 +1270,9 @@ module mte_top_tb;
         ring_expect(k, COUNT_ADDR + (region << 6) + n, counts[k].read(region, n), $sformatf("COUNT of region %0d", region));
       end
     end
+    check_totals();
+
+    check_writes_in_replay();
     check_totals();
   endtask
 
@@ -1110,21 +1335,23 @@ module mte_top_tb;
     channel_enable = '1;
     ring_write(HUB, REGION_ENABLE_ADDR, 32'h7fff);
     ring_write(HUB, CHANNEL_ENABLE_ADDR, 32'hff);
-    for (int k = 0; k < CHANNELS; k++) begin
-      for (int i = 0; i < 220; i++) begin
+    begin
+      int k;
+      k = $urandom_range(CHANNELS - 1);
+      for (int i = 0; i < 800; i++) begin
         play_record r;
         r = known_record(k, 1, 33.0, 62.0);
-        play(r, 0, 0);
+        play(r, 0, 0, $urandom_range(2, 5));
       end
     end
     wait_clk(100);
     quiet_clears = 0;
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 24; n++) begin
       ring_write(HUB, FAIL_ADDR, 1);
       if (clear_falls == 0) quiet_clears++;
       wait_clk($urandom_range(5, 40));
     end
-    $display("%0d of 8 clears left trig_fail set", quiet_clears);
+    $display("%0d of 24 clears left trig_fail set", quiet_clears);
     wait_drained();
     check_totals();
 
@@ -1198,8 +1425,14 @@ module mte_top_tb;
     bit [31:0] rdata;
     bit error;
     bit dropped;
+    int window;
     ring_access(0, target, addr, 0, rdata, error, dropped);
+    window = (target < CHANNELS) ? reset_window(access_claim_time, access_answer_time) : 2;
+    if (debug) $display("  read %0d:%04h after a core reset claimed %0.3f ns after it, error %0d, window %0d", target, addr,
+                        access_claim_time - reset_start_time, error, window);
     if (dropped) fail($sformatf("read %0d:%04h after a core reset dropped", target, addr));
+    else if (window == 1 && !error) fail($sformatf("read %0d:%04h claimed in the core reset or sweep answered", target, addr));
+    else if (window == 0 && error) fail($sformatf("read %0d:%04h claimed after the sweep refused", target, addr));
     else if (!error && rdata !== reset_value)
       fail($sformatf("read %0d:%04h after a core reset = %08h, expected %08h", target, addr, rdata, reset_value));
   endtask
@@ -1217,9 +1450,13 @@ module mte_top_tb;
     bit dropped;
     int kinds[$];
     bit [3:0] staged_bits[CHANNELS];
+    bit done;
+    int local_took;
+    int fast_checked;
 
     power_up();
     setup_channels(LANES, 1, 1);
+    fast_checked = 0;
     for (k = 0; k < CHANNELS; k++) staged_bits[k] = 0;
     kinds = '{0, 1, 2, 0, 2, 3};
     kinds.shuffle();
@@ -1282,6 +1519,9 @@ module mte_top_tb;
         default: begin
           // a long core reset, accesses made inside it are refused
           wait_host_idle();
+          k = $urandom_range(CHANNELS - 1);
+          ring_read(k, STAGED_ADDR, rdata);
+          local_took = access_took;
           #(real'($urandom_range(1, 999)) / 1000.0 * period_ns);
           core_rst_n = 0;
           flush_sources();
@@ -1289,12 +1529,35 @@ module mte_top_tb;
           fail_ignore_until = cycle + 6;
           model_core_reset();
           wait_clk(8);
-          ring_access(0, $urandom_range(CHANNELS - 1), OFFSET_ADDR, 0, rdata, error, dropped);
-          if (core_rst_n && !error) fail("channel access inside a core reset was not refused");
-          ring_access(1, HUB, REGION_ENABLE_ADDR, 32'h1, rdata, error, dropped);
-          if (core_rst_n && !error) fail("hub access inside a core reset was not refused");
-          wait_clk(20);
+          done = 0;
+          fork
+            begin
+              // once the busy flag has crossed, the ring side refuses without a handshake
+              wait_clk($urandom_range(40, 120));
+              ring_access($urandom_range(1), k, GAIN_ADDR, 32'(gain_cfg[k]), rdata, error, dropped);
+              if (debug) $display("  channel access %0.3f ns into the core reset took %0d ring_clk cycles, error %0d",
+                                  access_claim_time - reset_start_time, access_took, error);
+              if (access_claim_time > reset_start_time + 3.0 * ring_period_ns + 2.0 * period_ns && access_claim_time < sweep_end_time) begin
+                fast_checked++;
+                if (!error) fail("channel access well inside a core reset was not refused");
+                if (access_took > local_took + 2)
+                  fail($sformatf("refusal inside a core reset took %0d ring_clk cycles, a ring-side read %0d", access_took, local_took));
+              end
+
+              ring_access(0, $urandom_range(CHANNELS - 1), OFFSET_ADDR, 0, rdata, error, dropped);
+              if (!core_rst_n && !error) fail("channel access inside a core reset was not refused");
+              if (!error && rdata !== OFFSET_RESET) fail($sformatf("OFFSET %0h read after a core reset", rdata));
+              if (debug) $display("  channel read in a core reset answered, error %0d, pin %0d", error, core_rst_n);
+              ring_access(0, HUB, REGION_ENABLE_ADDR, 0, rdata, error, dropped);
+              if (debug) $display("  hub read in a core reset answered, error %0d, pin %0d", error, core_rst_n);
+              if (!core_rst_n && !error) fail("hub access inside a core reset was not refused");
+              if (!error && rdata !== 32'h7fff) fail($sformatf("REGION_ENABLE %0h read after a core reset", rdata));
+              done = 1;
+            end
+          join_none
+          wait_clk(400);
           core_rst_n = 1;
+          wait (done);
           core_quiet_time = $realtime + 80.0 * period_ns;
         end
       endcase
@@ -1328,6 +1591,7 @@ module mte_top_tb;
       check_totals();
       check_counts(3);
     end
+    if (fast_checked == 0) fail("no access fell well inside a long core reset");
   endtask
 
   // a reset swept over every ring cycle of a mask commit
@@ -1346,6 +1610,9 @@ module mte_top_tb;
     bit dropped;
     bit done;
     int commit_addr;
+    int window;
+    realtime claim_time;
+    realtime answer_time;
 
     kind = (kind_name == "core") ? 0 : (kind_name == "ring") ? 1 : 2;
     power_up();
@@ -1374,6 +1641,8 @@ module mte_top_tb;
       fork
         begin
           ring_access(1, k, MASK_COMMIT_ADDR, commit_addr, rdata, error, dropped);
+          claim_time = access_claim_time;
+          answer_time = access_answer_time;
           done = 1;
         end
       join_none
@@ -1399,11 +1668,21 @@ module mte_top_tb;
       end
       wait_clk(90);
 
+      window = reset_window(claim_time, dropped ? 1.0e12 : answer_time);
+      if (debug) $display("  response at ring_clk %0d, error %0d, dropped %0d, accepted at %0d, core reset seen at clk %0d, window %0d",
+                          rsp_edge, error, dropped, rsp_accept_edge, core_low_edge, window);
+      if (!dropped && window == 1 && !error) fail($sformatf("commit at offset %0d claimed in the core reset or sweep answered done", d));
+      if (!dropped && window == 0 && error)
+        fail($sformatf("commit at offset %0d refused, claimed %0.3f ns and answered %0.3f ns against a core reset at %0.3f ns",
+                       d, claim_time, answer_time, reset_start_time));
+
       // the word is the old one or the new one, consistent with the response
       p = $urandom_range(3);
       ring_read(k, MASK_READ_ADDR + (commit_addr << 2) + p, part);
       if (part === new_word[32 * p +: 32]) begin
-        if (!dropped && error) fail($sformatf("commit at offset %0d refused but made", d));
+        if (window == 1)
+          fail($sformatf("commit at offset %0d claimed at %0.3f ns in the core reset or sweep (%0.3f to %0.3f ns) took effect",
+                         d, claim_time, reset_start_time, sweep_end_time));
         old_word = new_word;
       end else if (part === old_word[32 * p +: 32]) begin
         if (!dropped && !error) fail($sformatf("commit at offset %0d answered but not made", d));
@@ -1612,6 +1891,9 @@ module mte_top_tb;
     rsp_dropped = 0;
     rsp_disturbed = 0;
     ready_rise_due = -1;
+    reset_start_time = -1.0e12;
+    sweep_end_time = -1.0e12;
+    previous_sweep_end_time = -1.0e12;
     accesses = 0;
     worst_access = 0;
     core_low_edge = -1000;
@@ -1627,6 +1909,8 @@ module mte_top_tb;
     clear_falls = 0;
     noise_on = 0;
     noise_running = 0;
+    watch_on = 0;
+    watch_channel = 0;
     hit_before = 0;
     fail_before = 0;
     groups_released = 0;
