@@ -24,11 +24,8 @@ endef
 all: $(foreach block,$(BLOCKS),place-$(block))
 
 # checks of every landing: sources, constraints, and the partition through placement
-ci: kit
-	$(foreach block,$(BLOCKS),signoff run signoff/$(block).toml --only lock,design,bench --out build/signoff/$(block).ci &&) true
-	$(MAKE) place-mte_channel check-mte_channel
-	$(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/place/place.v
-	$(MAKE) early-mte_channel early-mte_top
+ci:
+	bash tests/ci.sh
 
 # kit
 kit: $(KIT)/kit.sha256
@@ -38,6 +35,13 @@ $(STAMPS)/kit: flow/kit/make_kit.py FORCE
 
 $(KIT)/kit.sha256: $(STAMPS)/kit
 	$(PYTHON) flow/kit/make_kit.py --out $(KIT)
+
+# own checks write under OWN_OUT, and read the latest placed or final layout
+# of each block unless NETLIST_<block> or LAYOUT_<block> names another
+OWN_OUT ?= build
+own_netlist = $(or $(NETLIST_$(1)),$(lastword $(wildcard build/$(1)/place/place.v build/$(1)/final/final.v)))
+own_layout = $(or $(LAYOUT_$(1)),$(lastword $(wildcard build/$(1)/place/place.def build/$(1)/final/final.def)))
+scan_netlists = $(strip $(call own_netlist,$(1)) $(if $(filter mte_top,$(1)),$(call own_netlist,mte_channel)))
 
 include tools/tools.mk
 
@@ -68,6 +72,33 @@ $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 equiv-mte_channel: $(EQUIV_DIR)/passed
 views-mte_channel: $(CHANNEL_VIEWS)
 
+# the final layout in GDS with the cells' layouts; the memories have none
+# and stay black boxes
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHANNEL_LEFS = $(realpath $(KIT)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(sort $(wildcard $(KIT)/lef/*.lef))))
+
+.PHONY: gds-mte_channel
+gds-mte_channel: build/mte_channel/final/final.gds
+
+build/mte_channel/final/final.gds: build/mte_channel/final/final.odb flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=build/mte_channel/final/final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CHANNEL_LEFS)" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
+
+# the top in GDS, each partition instance taking the partition's own layout,
+# whose memories stay black boxes
+TOP_LEFS = $(CHANNEL_LEFS) $(realpath build/mte_channel/views/mte_channel.lef)
+
+.PHONY: gds-mte_top
+gds-mte_top: build/mte_top/final/final.gds
+
+build/mte_top/final/final.gds: build/mte_top/final/final.odb build/mte_channel/final/final.gds flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=build/mte_top/final/final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd block_files=build/mte_channel/final/final.gds -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
+
 # pictures
 PICTURES := $(foreach block,$(BLOCKS),$(foreach stage,$(LAYOUT_STAGES),$(wildcard build/$(block)/$(stage)/$(stage).def)))
 
@@ -76,6 +107,65 @@ pictures: $(patsubst %.def,%.png,$(PICTURES))
 build/%.png: build/%.def flow/picture.tcl $(KIT)/kit.sha256
 	QT_QPA_PLATFORM=offscreen FLOW_KIT=$(KIT) PICTURE_DEF=$< PICTURE_OUT=$@ \
 	    openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
+
+# own checks, beside those of sign-off; make -k own-checks runs them all
+SEED ?= 1
+MODES := func shift
+CORNERS := ss ff
+OWN_CHECKS := $(foreach check,scan xprop reports targets,$(foreach block,$(BLOCKS),$(check)-$(block))) flat-timing
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+$(foreach block,$(BLOCKS),scan-$(block)): scan-%: $(OWN_OUT)/%/scan/passed
+$(foreach block,$(BLOCKS),xprop-$(block)): xprop-%: $(OWN_OUT)/%/xprop/passed
+
+# timing and transitions, one session a mode and corner, and the clock layers
+$(foreach block,$(BLOCKS),reports-$(block)): reports-%: $(KIT)/kit.sha256
+	@test -n "$(call own_layout,$*)" || { echo "reports: no layout of $*"; exit 1; }
+	@mkdir -p $(OWN_OUT)/$*/reports
+	@failed=0; \
+	for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	        FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	            REPORT_LAYOUT=$(call own_layout,$*) REPORT_FILE=$(OWN_OUT)/$*/reports/timing_$${mode}_$$corner.txt \
+	            openroad -exit -no_init flow/report_timing.tcl > $(OWN_OUT)/$*/reports/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        tail -n 1 $(OWN_OUT)/$*/reports/timing_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) REPORT_LAYOUT=$(call own_layout,$*) REPORT_FILE=$(OWN_OUT)/$*/reports/clock_layers.txt \
+	    openroad -exit -no_init flow/report_clock_layers.tcl > $(OWN_OUT)/$*/reports/clock_layers.log 2>&1 || failed=1; \
+	tail -n 1 $(OWN_OUT)/$*/reports/clock_layers.log; \
+	exit $$failed
+
+# instance counts, threshold mix, utilization and channels
+$(foreach block,$(BLOCKS),targets-$(block)): targets-%: $(KIT)/kit.sha256
+	@test -n "$(call own_layout,$*)" || { echo "targets: no layout of $*"; exit 1; }
+	@mkdir -p $(OWN_OUT)/$*/reports
+	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) TARGET_LAYOUT=$(call own_layout,$*) \
+	    openroad -exit -no_init flow/check_targets.tcl 2>&1 | tee $(OWN_OUT)/$*/reports/targets.log | grep -E '^(PASS|FAIL|NOTE|targets)'
+
+# the top with the partition's netlist in each instance, one session a mode and
+# corner; final layouts are extracted first, once for every corner
+$(OWN_OUT)/%/parasitics/final.spef: build/%/final/final.def flow/extract_parasitics.tcl $(KIT)/kit.sha256
+	@mkdir -p $(@D)
+	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) EXTRACT_LAYOUT=$< EXTRACT_SPEF=$@ \
+	    openroad -exit -no_init flow/extract_parasitics.tcl > $(@D)/extract.log 2>&1
+
+flat_spef = $(or $(FLAT_$(1)_SPEF),$(if $(and $(wildcard build/mte_top/final/final.v),$(wildcard build/mte_channel/final/final.v)),$(OWN_OUT)/$(2)/parasitics/final.spef))
+
+flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CHANNEL,mte_channel)
+	@mkdir -p $(OWN_OUT)/mte_top/flat_timing
+	@failed=0; \
+	for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLOW_KIT=$(KIT) \
+	            FLAT_TOP_NETLIST=$(NETLIST_mte_top) FLAT_CHANNEL_NETLIST=$(NETLIST_mte_channel) \
+	            FLAT_TOP_SPEF=$(call flat_spef,TOP,mte_top) FLAT_CHANNEL_SPEF=$(call flat_spef,CHANNEL,mte_channel) \
+	            timeout 3600 sta -exit flow/flat_timing.tcl > $(OWN_OUT)/mte_top/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -E '^flat timing|Error' $(OWN_OUT)/mte_top/flat_timing/$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(foreach block,$(BLOCKS),build/$(block))

@@ -63,3 +63,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after the floorplan"
+
+# the ring handshake between ring_clk and clk; the reset ports are synchronous
+# at the partition and cross nothing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.u_cdc.ring_req", "u_station.u_cdc.core_ack", "u_station.u_cdc.core_ready"]
+reason = "request, acknowledge and ready flags of the four-phase handshake, each into a two-flop synchronizer (mte_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.held_addr", "u_station.held_wdata", "u_station.held_write", "u_station.mask_data"]
+to = ["u_station.u_cdc.core_payload"]
+reason = "request fields, held stable by the ring side while its request is high, and copied once through the clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.u_cdc.held_rdata", "u_station.u_cdc.refused"]
+to = ["u_station.u_cdc.ring_rdata", "u_station.u_cdc.ring_error"]
+reason = "read data and error flag, held by the core side while its acknowledge is high, and taken by the ring side once the synchronized acknowledge is seen"

@@ -32,15 +32,25 @@ puts $sdc_out [join $kept "\n"]
 close $sdc_out
 set ::clock_tree_built [expr {$source_stage in {cts route final}}]
 read_sdc $view_sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # scan ports keep their arcs, so the view serves both modes
 unset_case_analysis [get_ports scan_en]
 
 if {$source_stage in {route final}} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out/mte_channel_$corner.spef
+  read_spef $out/mte_channel_$corner.spef
 } else {
   estimate_parasitics -placement
 }
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_latency -digits 1
 write_timing_model -library_name mte_channel_$corner -cell_name mte_channel $out/mte_channel_$corner.lib
 
 if {$corner eq "ss"} {

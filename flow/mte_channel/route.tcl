@@ -1,0 +1,64 @@
+# markers in a report of the router
+proc markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
+# global route; the rounds run on until no gcell edge is over its adjusted
+# capacity, which leaves the congestion report empty
+set_global_routing_layer_adjustment M2-M6 0.25
+file delete $out/congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+set overflow [markers $out/congestion.rpt]
+puts "route: $overflow gcell edges over capacity"
+if {$overflow} {
+  error "global route left $overflow gcell edges over capacity, see $out/congestion.rpt"
+}
+
+# repair on the global routes, each change routed again
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# detailed route, no signal above M6
+file delete $out/route_drc.rpt
+detailed_route \
+  -output_drc $out/route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+# the router must leave no violation
+set violations [markers $out/route_drc.rpt]
+puts "route: $violations violations left"
+if {$violations} {
+  error "detailed route left $violations violations, see $out/route_drc.rpt"
+}
