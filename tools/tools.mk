@@ -18,7 +18,7 @@ $(eval $(call synth_rules,mte_channel))
 $(eval $(call synth_rules,mte_top,$(CHANNEL_VIEWS)))
 
 # timing views and abstract of the channel, one session a corner
-VIEW_SOURCE ?= place
+VIEW_SOURCE ?= final
 
 $(STAMPS)/mte_channel.views: build/mte_channel/$(VIEW_SOURCE)/$(VIEW_SOURCE).odb flow/mte_channel/views.tcl flow/mte_channel/setup.tcl constraints/mte_channel.func.sdc $(KIT)/kit.sha256 FORCE
 	$(call update_stamp,$@,$(filter-out FORCE,$^))
@@ -30,21 +30,24 @@ build/mte_channel/views/mte_channel_%.lib: $(STAMPS)/mte_channel.views
 
 build/mte_channel/views/mte_channel.lef: build/mte_channel/views/mte_channel_ss.lib
 
-# layout stages, one session of the router each
+# layout stages, one session of the router each; the router's own options for
+# the clock tree bound its skew and aim below the 60 ps clock slew limit
+ROUTER_TREE_OPTIONS := -max_skew 30 -max_slew 45
+
 define stage_rules
-$(STAMPS)/$(1).$(2): $(3) flow/stage.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/scan_*.tcl) constraints/$(1).func.sdc $(KIT)/kit.sha256 $(4) FORCE
+$(STAMPS)/$(1).$(2): $(3) flow/stage.tcl flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(if $(filter floorplan,$(2)),$(wildcard flow/$(1)/pdn.tcl flow/$(1)/targets.tcl)) $(wildcard flow/scan_*) constraints/$(1).func.sdc $(KIT)/kit.sha256 $(4) FORCE
 	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
 
 build/$(1)/$(2)/$(2).odb: $(STAMPS)/$(1).$(2)
 	@mkdir -p $$(@D)
 	FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$$(@D) FLOW_THREADS=$(THREADS) \
-	    $(ROUTER) -exit flow/stage.tcl 2>&1 | tee $$(@D)/$(2).log
+	    FLOW_TREE_OPTIONS='$(ROUTER_TREE_OPTIONS)' $(ROUTER) -exit flow/stage.tcl 2>&1 | tee $$(@D)/$(2).log
 endef
 
 block_views = $(if $(filter mte_top,$(1)),$(CHANNEL_VIEWS))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),floorplan,build/$(block)/synth/synth.v,$(call block_views,$(block)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),place,build/$(block)/floorplan/floorplan.odb,$(call block_views,$(block)))))
-$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),cts,build/$(block)/place/place.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),cts,build/$(block)/place/place.odb,$(call block_views,$(block)) tools/tools.mk)))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),route,build/$(block)/cts/cts.odb,$(call block_views,$(block)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),final,build/$(block)/route/route.odb,$(call block_views,$(block)))))
 
@@ -79,3 +82,26 @@ bench-$(1): $(KIT)/kit.sha256
 	    $(firstword $(call bench_field,$(1),plusargs)) +period_ns=1 2>&1 | tee build/$(1)/bench/bench.log
 endef
 $(foreach block,$(BLOCKS),$(eval $(call bench_rules,$(block))))
+
+# scan shift through every chain of the latest placed or final netlist; at the
+# top the partition's netlist is read too, so its chains are shifted through
+SCAN_MODELS = $(foreach file,$(wildcard $(KIT)/verilog/*.v) tests/scan/physical_cells.sv,-v $(file)) \
+    tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv
+
+$(OWN_OUT)/%/scan/passed: $(KIT)/kit.sha256 flow/scan_chains.py tests/scan/scan_shift_tb.sv FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	@test -n "$(call scan_netlists,$*)" || { echo "scan: no placed or final netlist of $*"; exit 1; }
+	$(PYTHON) flow/scan_chains.py --top $* $(foreach file,$(call scan_netlists,$*),--netlist $(file)) \
+	    $(foreach file,$(wildcard $(KIT)/lef/*.lef),--lef $(file)) --include $(@D)/chains.svh 2>&1 | tee $(@D)/chains.log
+	timeout 1800 $(SIMULATOR) sim $(SCAN_MODELS) $(call scan_netlists,$*) tests/scan/scan_shift_tb.sv \
+	    +incdir+$(@D) $(if $(filter mte_top,$*),+define+SCAN_TOP) --top scan_shift_tb -nospecify --threads $(THREADS) 2>&1 | tee $(@D)/scan.log
+	grep -q '^scan shift: passed' $(@D)/scan.log
+	touch $@
+
+# four-state run of each level's RTL from an unknown start through its resets
+$(OWN_OUT)/%/xprop/passed: $(KIT)/kit.sha256 tests/xprop/%_xprop_tb.sv FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	timeout 900 $(SIMULATOR) sim $(foreach file,$(wildcard $(KIT)/verilog/*.v),-v $(file)) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv \
+	    $(call rtl_files,$*) tests/xprop/$*_xprop_tb.sv --top $*_xprop_tb +seed=$(SEED) 2>&1 | tee $(@D)/xprop.log
+	grep -q '^xprop: passed' $(@D)/xprop.log
+	touch $@
