@@ -1274,6 +1274,97 @@ module mte_top_tb;
 
     check_writes_in_replay();
     check_totals();
+
+    check_bank_reads();
+    check_dense_group();
+  endtask
+
+  // mask reads alternate between two words of each bank, so a read that misses the macro returns the wrong word
+  task automatic check_bank_reads();
+    int p;
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int c = 0; c < LANES; c++) load_word(k, c, 2, other_word(mask_image[k].word(c, 1)));
+      for (int c = 0; c < LANES; c++) begin
+        p = $urandom_range(3);
+        check_part(k, c, 1, p, "MASK_READ of one word");
+        check_part(k, c, 2, p, "MASK_READ of the other word of its bank");
+        check_part(k, c, 1, (p + 1) % 4, "MASK_READ back to the first word");
+      end
+    end
+  endtask
+
+  // word 0 of columns 0 to 59 holds region (q + g) mod 15 + 1 at row q of column group g, so every region
+  // meets every row of every bank once; steep records saturate every count slot of group 0, then flat
+  // records decode one row at a time, each lane reporting the region of exactly one pixel
+  task automatic check_dense_group();
+    bit [127:0] data;
+    bit [31:0] value;
+    play_record r;
+
+    for (int k = 0; k < CHANNELS; k++) set_offset_gain(k, 0, 128);
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int g = 0; g < REGIONS; g++) begin
+        for (int q = 0; q < WORD_ROWS; q++) data[4 * q +: 4] = 4'((q + g) % REGIONS + 1);
+        for (int c = 0; c < LANES; c++) load_word(k, LANES * g + c, 0, data);
+      end
+    end
+
+    // counts one or a few below saturation
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int q = 1; q <= REGIONS; q++) begin
+        value = COUNT_MAX - $urandom_range(0, 3);
+        ring_write(k, COUNT_ADDR + (q << 6), value);
+        counts[k].write(q, 0, value);
+      end
+      count_known[k][0] = 1;
+    end
+    wait_clk(40);
+
+    // full-word steps, rising then falling
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        r = new(offset_cfg[k], gain_cfg[k]);
+        r.channel = k;
+        if (i == 0) r.add_pair(0, 8 * (WORD_ROWS - 1));
+        else r.add_pair(8 * (WORD_ROWS - 1), 0);
+        prepare(r);
+        register(r);
+        if (!record_known(r)) fail("step record reaches unloaded words");
+        for (int q = 1; q <= REGIONS; q++)
+          if (lanes_with(r.group_mask[0], q) < 2) fail($sformatf("step record reaches region %0d in fewer than 2 lanes", q));
+        play(r, 0, 2);
+      end
+    end
+    wait_drained();
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int q = 1; q <= REGIONS; q++) begin
+        if (counts[k].read(q, 0) != COUNT_MAX) fail($sformatf("count of region %0d short of saturation in the model", q));
+        ring_expect(k, COUNT_ADDR + (q << 6), COUNT_MAX, $sformatf("COUNT of region %0d at saturation", q));
+      end
+    end
+
+    // flat records over the swept groups, against fresh totals
+    for (int q = 1; q <= REGIONS; q++) begin
+      value = $urandom_range(0, 1000000);
+      ring_write(HUB, q, value);
+      totals.write(q, value);
+      total_known[q] = 1;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int row = 0; row < WORD_ROWS; row++) begin
+        r = new(offset_cfg[k], gain_cfg[k]);
+        r.channel = k;
+        for (int g = 0; g < REGIONS; g++) r.add_pair(8 * row, 8 * row);
+        prepare(r);
+        register(r);
+        if (!record_known(r)) fail("flat record reaches unloaded words");
+        for (int i = 0; i < LANES * REGIONS; i++)
+          if (r.lo[i] != row || r.hi[i] != row) fail($sformatf("flat record at row %0d spans rows %0d to %0d", row, r.lo[i], r.hi[i]));
+        play(r, 0, 2);
+      end
+    end
+    wait_drained();
+    check_totals();
   endtask
 
   // hub: enables, FAIL, totals and the refused targets
