@@ -171,6 +171,12 @@ module mte_channel_tb;
   int groups_checked = 0;
   int latency_max = 0;
   int latency_hist[17];
+
+  // updates of one column group one or two cycles apart
+  int hit_edge_last[2] = '{-10, -10};
+  int hit_group_last[2] = '{-1, -1};
+  int forward_near = 0;
+  int forward_far = 0;
   bit prev_offer_pending = 1'b0;
   logic [21:0] prev_offer;
 
@@ -394,6 +400,23 @@ module mte_channel_tb;
       end
       if (count_set[r][cg].size() == 1) count_set[r][cg][0] = add_count(count_set[r][cg][0], increment);
       else count_set[r][cg] = value_sets::set_add(count_set[r][cg], increment);
+    end
+
+    // close updates
+    begin
+      int cg;
+      bit near;
+      bit far;
+      cg = entry.rec.column_group(g);
+      near = hit_edge_last[0] == hit_edge - 1 && hit_group_last[0] == cg;
+      far = (hit_edge_last[0] == hit_edge - 2 && hit_group_last[0] == cg)
+          || (hit_edge_last[0] == hit_edge - 1 && hit_edge_last[1] == hit_edge - 2 && hit_group_last[1] == cg);
+      if (near) forward_near++;
+      else if (far) forward_far++;
+      hit_edge_last[1] = hit_edge_last[0];
+      hit_group_last[1] = hit_group_last[0];
+      hit_edge_last[0] = hit_edge;
+      hit_group_last[0] = cg;
     end
 
     groups_checked++;
@@ -774,6 +797,11 @@ module mte_channel_tb;
     if (!error && rdata !== want) fail($sformatf("read of %h gave %h, expected %h", addr, rdata, want));
   endtask
 
+  task automatic read_value(int addr, output int unsigned rdata);
+    bit error;
+    expect_access(1'b0, addr, 0, 1'b0, rdata, error);
+  endtask
+
   task automatic expect_error(bit write, int addr, int unsigned data);
     int unsigned rdata;
     bit error;
@@ -995,12 +1023,12 @@ module mte_channel_tb;
     wait_idle();
   endtask
 
-  // resets at the ports, each exactly two cycles of its clock
-  task automatic core_reset_pulse();
+  // resets at the ports, two cycles of their clock unless asked for longer
+  task automatic core_reset_pulse(int cycles = 2);
     @(posedge clk);
     #(period_ns * 0.25ns);
     core_rst_n = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (cycles) @(posedge clk);
     #(period_ns * 0.25ns);
     core_rst_n = 1'b1;
   endtask
@@ -1046,6 +1074,7 @@ module mte_channel_tb;
     $display("pairs accepted %0d, ring answers %0d (%0d with the error flag, %0d of them allowed after a sweep), ring resets %0d, scaler switches %0d",
              accept_count, ring_accesses, ring_error_answers, window_errors, ring_resets, scaler_switches);
     $display("latency histogram %p", latency_hist);
+    $display("count updates of one column group one cycle apart %0d, two cycles apart %0d", forward_near, forward_far);
     if (groups_checked == 0 && test_name != "ring_reset") fail("no group was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -1202,6 +1231,24 @@ module mte_channel_tb;
     check_all_counts();
   endtask
 
+  // a steep record leaves a backlog, so the next record's first groups follow its last ones at once
+  task automatic records_back_to_back();
+    int near;
+    int far;
+    near = forward_near;
+    far = forward_far;
+    for (int i = 0; i < 4; i++) begin
+      int w;
+      w = urange(0, 3);
+      void'(play(trace_rows(65 + i % 2, '{0, 127})));
+      void'(play(trace_noise(urange(2, 8), 256 * w + 16, 256 * w + 240)));
+    end
+    wait_idle();
+    $display("back to back: count updates of one column group one cycle apart %0d, two cycles apart %0d", forward_near - near,
+             forward_far - far);
+    if (forward_near == near || forward_far == far) fail("back-to-back records gave no close count updates of one column group");
+  endtask
+
   task automatic test_records();
     int lengths[$];
     load_mask(0, 3);
@@ -1227,6 +1274,7 @@ module mte_channel_tb;
     wait_idle();
     gap_max = 0;
 
+    records_back_to_back();
     check_all_counts();
   endtask
 
@@ -1472,6 +1520,46 @@ module mte_channel_tb;
       fail($sformatf("first pair accepted %0d cycles after the core reset", entry.accept[0] - core_reset_end));
   endtask
 
+  // ring cycles from the claim of the last access to its response flit
+  function automatic int answer_cycles();
+    return $rtoi((ring_result_answer - ring_result_claim) / (2.0 * ring_half_ns) + 0.5);
+  endfunction
+
+  // seen busy, the ring side answers at once, without the two ring cycles of the acknowledge crossing
+  task automatic busy_answers();
+    int local_cycles;
+    int handshake_cycles;
+    int reset_cycles;
+    int sweep_cycles;
+
+    wait_idle();
+    read_check(ADDR_STAGED, 0);
+    local_cycles = answer_cycles();
+    read_check(ADDR_GAIN, gain_model);
+    handshake_cycles = answer_cycles();
+    fork
+      core_reset_pulse(60);
+      begin
+        while (core_rst_n) @(posedge clk);
+        ring_cycles(2);
+        expect_error(1'b0, ADDR_GAIN, 0);
+        reset_cycles = answer_cycles();
+        if (ring_result_claim > reset_start_time + 60.0 * period_ns) fail("access for the long core reset claimed after it");
+        while (!core_rst_n) @(posedge clk);
+        ring_cycles(1);
+        expect_error(1'b1, ADDR_OFFSET, 32'h11);
+        sweep_cycles = answer_cycles();
+      end
+    join
+    $display("answers in ring cycles: local %0d, core side %0d, in a long core reset %0d, in the sweep %0d", local_cycles,
+             handshake_cycles, reset_cycles, sweep_cycles);
+    if (reset_cycles > local_cycles + 1) fail($sformatf("access in a core reset answered after %0d ring cycles", reset_cycles));
+    if (sweep_cycles > local_cycles + 1) fail($sformatf("access in the sweep answered after %0d ring cycles", sweep_cycles));
+    if (handshake_cycles < local_cycles + 2) fail($sformatf("core-side access answered after only %0d ring cycles", handshake_cycles));
+    wait_sweep();
+    expect_after_core_reset();
+  endtask
+
   task automatic test_core_reset();
     bit got;
     bit error;
@@ -1519,6 +1607,8 @@ module mte_channel_tb;
       play_wait(banded_record(urange(30, 120)));
     end
 
+    busy_answers();
+
     // reset swept over the cycles of one core-side access, a count write or a mask commit
     for (int step = 0; step < 72; step++) begin
       int delay;
@@ -1539,8 +1629,8 @@ module mte_channel_tb;
       g = delay;
       column = urange(0, 255);
       w = urange(0, 3);
-      data = random_word();
       old_word = mask_model.word(column, w);
+      do data = random_word(); while (data == old_word);
       wait_idle();
       settle_open();
       if (commit) stage_word(data);
@@ -1585,6 +1675,62 @@ module mte_channel_tb;
 
     play_wait(banded_record(100));
     check_all_counts();
+  endtask
+
+  // ring reset one ring cycle after the commit is claimed, while a short record started at one of eleven clk offsets
+  // drains, so the drain ends on either side of the reset. the record stays left of the committed column.
+  task automatic commit_ring_resets();
+    int column;
+    int w;
+    int outcome[3];
+    bit [127:0] old_word;
+    bit [127:0] data;
+
+    column = urange(192, 255);
+    w = urange(0, 3);
+    for (int q = 0; q < 32; q++) data[4 * q +: 4] = 4'(1 + q % 15);
+    wait_idle();
+    load_word(column, w, data);
+    outcome = '{0, 0, 0};
+    for (int trial = 0; trial < 22; trial++) begin
+      bit got;
+      bit error;
+      bit [127:0] read_word;
+      int unsigned rdata;
+
+      old_word = mask_model.word(column, w);
+      for (int q = 0; q < 32; q++) data[4 * q +: 4] = 4'(1 + (q + trial + 1) % 15);
+      stage_word(data);
+      @(posedge ring_clk);
+      fork
+        ring_try(1'b1, ADDR_MASK_COMMIT, mask_model.commit_address(column, w), RING_BOUND, got, error, rdata);
+        begin
+          core_cycles(10 - trial % 11);
+          void'(play(trace_triangle(trial < 11 ? 3 : 6, 0.25)));
+        end
+        begin
+          do @(posedge ring_clk); while (!ring_in_valid);
+          #(ring_half_ns * 0.5ns);
+          ring_rst_n = 1'b0;
+          ring_cycles(2);
+          #(ring_half_ns * 0.5ns);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_cycles(2);
+      ring_seen.delete();
+      wait_idle();
+
+      for (int p = 0; p < 4; p++) read_value(ADDR_MASK_READ + (mask_model.commit_address(column, w) << 2) + p, read_word[32 * p +: 32]);
+      if (got && !error && read_word != data) fail($sformatf("commit answered done left word %h, expected %h", read_word, data));
+      if (read_word != data && read_word != old_word)
+        fail($sformatf("ring reset after a commit left %h (old %h, new %h)", read_word, old_word, data));
+      outcome[got ? 2 : read_word == data] += 1;
+      mask_model.set_word(column, w, read_word);
+      read_check(ADDR_STAGED, 0);
+    end
+    $display("ring reset after a commit: %0d dropped before it took effect, %0d dropped after, %0d answered", outcome[0], outcome[1], outcome[2]);
+    if (outcome[0] == 0 || outcome[1] == 0) fail("ring resets after a commit never fell on both sides of it");
   endtask
 
   task automatic test_ring_reset();
@@ -1662,6 +1808,8 @@ module mte_channel_tb;
     end
     write_ok(ADDR_OFFSET, 0);
     offset_model = 0;
+
+    commit_ring_resets();
 
     // staged parts are lost
     column = urange(0, 255);
