@@ -181,8 +181,17 @@ module mte_admission (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_go && !drained));
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && replay_last && feed_state != FEED_DONE));
-  assert property (@(posedge clk) disable iff (!rst_n) !((access_state == ACCESS_GO || access_state == ACCESS_READ) && load));
+  // the checks start at the first reset, since a random start may break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(access_go && !drained));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(accept && replay_last && feed_state != FEED_DONE));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((access_state == ACCESS_GO || access_state == ACCESS_READ) && load));
 
 endmodule

@@ -176,7 +176,16 @@ module mte_bank (
   assign lane_group = decode_group;
   assign idle       = !head_valid && !issue_valid && !read_valid && !decode_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue && pending_words == 5'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ring_enable && !idle));
+  // the checks start at the first reset, since a random start may break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(issue && pending_words == 5'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ring_enable && !idle));
 
 endmodule

@@ -163,7 +163,16 @@ module mte_counter (
 
   assign idle = !hit_valid && !add_valid && !write_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_go && !idle));
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_go && sweeping));
+  // the checks start at the first reset, since a random start may break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(access_go && !idle));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(access_go && sweeping));
 
 endmodule

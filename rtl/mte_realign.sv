@@ -70,7 +70,16 @@ module mte_realign (
       assign head_group = groups[read_pointer];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[lane] && !leave && fill == (PointerBits + 1)'(Depth)));
+    // the checks start at the first reset, since a random start may break them before it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lane_valid[lane] && !leave && fill == (PointerBits + 1)'(Depth)));
   end
 
   // a group leaves once all four lanes hold it

@@ -58,7 +58,16 @@ module mte_span_queue (
   assign head_valid = fill != '0;
   assign {head_group, head_low, head_high} = entries[read_pointer];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && fill == (PointerBits + 1)'(Depth)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // the checks start at the first reset, since a random start may break them before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && fill == (PointerBits + 1)'(Depth)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule
