@@ -146,12 +146,14 @@ module mte_channel_tb;
   bit core_in_reset = 1'b1;
   int core_reset_end = 0;
   bit core_was_reset = 1'b0;
-  bit ring_in_reset_now = 1'b1;
+  bit ring_in_reset_now = 1'b0;
   realtime reset_start_time = 0.0;
   realtime sweep_end_time = 1.0e12;
   realtime previous_sweep_end_time = -1.0e12;
 
   mte_mask mask_model;
+  bit [3:0] mask_written[COLUMNS] = '{default: '0};
+  int groups_unjudged = 0;
   int offset_model = OFFSET_RESET;
   int gain_model = GAIN_RESET;
   typedef int unsigned value_set_t[$];
@@ -294,7 +296,7 @@ module mte_channel_tb;
       switch_entry.switch_req = open_req;
       switch_entry.switch_rsp = open_rsp;
     end else if (open_kind == ACCESS_COMMIT) begin
-      mask_model.set_word(open_column, open_word, open_word_new);
+      mask_set(open_column, open_word, open_word_new);
     end else if (open_kind == ACCESS_COUNT_READ) begin
       open_read_seen = value_sets::set_union(open_read_seen, count_set[open_region][open_group]);
       if (!value_sets::set_has(open_read_seen, open_value))
@@ -331,6 +333,7 @@ module mte_channel_tb;
     int latency;
     bit early;
     bit late;
+    bit judged;
     group_mask_t expect_old;
     group_mask_t expect_new;
 
@@ -358,6 +361,7 @@ module mte_channel_tb;
 
     expect_old = mask_model.group_hits(entry.rec, g);
     expect_new = expect_old;
+    judged = group_written(entry, g);
     if (open_kind == ACCESS_COMMIT) begin
       bit [127:0] keep;
       keep = mask_model.word(open_column, open_word);
@@ -365,7 +369,9 @@ module mte_channel_tb;
       expect_new = mask_model.group_hits(entry.rec, g);
       mask_model.set_word(open_column, open_word, keep);
     end
-    if (entry.switching) begin
+    if (!judged) begin
+      groups_unjudged++;
+    end else if (entry.switching) begin
       check_switch(entry, g, observed, expect_old);
     end else if (open_kind == ACCESS_COMMIT && !early) begin
       if (observed == expect_new && expect_new != expect_old) open_switched = 1'b1;
@@ -566,8 +572,9 @@ module mte_channel_tb;
   always @(posedge ring_clk) begin
     ring_cyc <= ring_cyc + 1;
     if (!ring_rst_n) begin
+      // judged from the edge after the reset is first sampled
       if (ring_in_reset_now && ring_out_valid) fail("ring_out_valid high during ring reset");
-      if (!ring_in_reset_now) ring_resets++;
+      if (!ring_in_reset_now && ring_cyc > 0) ring_resets++;
       ring_in_reset_now <= 1'b1;
       ring_seen.delete();
     end else begin
@@ -853,7 +860,7 @@ module mte_channel_tb;
       write_ok(ADDR_MASK_COMMIT, mask_model.commit_address(column, w));
     end else begin
       write_ok(ADDR_MASK_COMMIT, mask_model.commit_address(column, w));
-      mask_model.set_word(column, w, data);
+      mask_set(column, w, data);
     end
     read_check(ADDR_STAGED, 0);
   endtask
@@ -861,10 +868,43 @@ module mte_channel_tb;
   task automatic load_word(int column, int w, bit [127:0] data);
     stage_word(data);
     write_ok(ADDR_MASK_COMMIT, mask_model.commit_address(column, w));
+    mask_set(column, w, data);
+  endtask
+
+  // the SRAMs power up random and no reset clears them, so only words the bench has written are judged
+  function automatic void mask_set(int column, int w, bit [127:0] data);
     mask_model.set_word(column, w, data);
+    mask_written[column][w] = 1'b1;
+  endfunction
+
+  function automatic bit group_written(replay_record entry, int g);
+    for (int l = 0; l < LANES; l++) begin
+      int i;
+      int column;
+      i = LANES * g + l;
+      column = entry.rec.column(i);
+      if (entry.switching) begin
+        if (mask_written[column] != 4'hf) return 1'b0;
+      end else begin
+        for (int w = entry.rec.lo[i] / WORD_ROWS; w <= entry.rec.hi[i] / WORD_ROWS; w++)
+          if (!mask_written[column][w]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // words a record will read, written first where the bench has not
+  task automatic write_record_words(mte_record rec);
+    rec.offset = offset_model;
+    rec.gain = gain_model;
+    rec.build();
+    for (int i = 0; i < 2 * rec.samples(); i++)
+      for (int w = rec.lo[i] / WORD_ROWS; w <= rec.hi[i] / WORD_ROWS; w++)
+        if (!mask_written[rec.column(i)][w]) load_word(rec.column(i), w, random_word());
   endtask
 
   task automatic check_mask_word(int column, int w);
+    if (!mask_written[column][w]) fail($sformatf("bench reads mask word %0d/%0d before writing it", column, w));
     for (int p = 0; p < 4; p++)
       read_check(ADDR_MASK_READ + (mask_model.commit_address(column, w) << 2) + p, mask_model.part(column, w, p));
   endtask
@@ -1076,6 +1116,7 @@ module mte_channel_tb;
     $display("latency histogram %p", latency_hist);
     $display("count updates of one column group one cycle apart %0d, two cycles apart %0d", forward_near, forward_far);
     if (groups_checked == 0 && test_name != "ring_reset") fail("no group was checked");
+    if (groups_unjudged != 0) fail($sformatf("%0d groups read mask words that the bench never wrote", groups_unjudged));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -1321,7 +1362,7 @@ module mte_channel_tb;
     read_check(ADDR_MASK_DATA + 1, data[32 +: 32]);
     read_check(ADDR_MASK_DATA + 3, data[96 +: 32]);
     write_ok(ADDR_MASK_COMMIT, 32'hffff_fc00 | mask_model.commit_address(column, w));
-    mask_model.set_word(column, w, data);
+    mask_set(column, w, data);
     read_check(ADDR_STAGED, 0);
     check_mask_word(column, w);
     expect_error(1'b1, ADDR_MASK_COMMIT, mask_model.commit_address(column, w));
@@ -1332,7 +1373,7 @@ module mte_channel_tb;
     write_ok(ADDR_MASK_DATA + 3, 32'h0);
     read_check(ADDR_STAGED, 4'b1111);
     write_ok(ADDR_MASK_COMMIT, mask_model.commit_address(column, w));
-    mask_model.set_word(column, w, {32'h0, ~data[95:0]});
+    mask_set(column, w, {32'h0, ~data[95:0]});
     check_mask_word(column, w);
     check_mask_word(column ^ 1, w);
     check_mask_word(column, w ^ 2);
@@ -1602,7 +1643,7 @@ module mte_channel_tb;
       w = urange(1, 2);
       write_ok(ADDR_MASK_DATA + 0, 0);
       write_ok(ADDR_MASK_DATA + 2, 0);
-      for (int i = 0; i < 4; i++) check_mask_word(urange(0, 255), urange(0, 3));
+      for (int i = 0; i < 4; i++) check_mask_word(urange(0, 255), urange(1, 2));
       commit_word(column, w, random_word(), 1'b0);
       play_wait(banded_record(urange(30, 120)));
     end
@@ -1629,6 +1670,7 @@ module mte_channel_tb;
       g = delay;
       column = urange(0, 255);
       w = urange(0, 3);
+      if (!mask_written[column][w]) load_word(column, w, random_word());
       old_word = mask_model.word(column, w);
       do data = random_word(); while (data == old_word);
       wait_idle();
@@ -1664,7 +1706,7 @@ module mte_channel_tb;
           fail($sformatf("commit answered %s under a core reset left word %0d/%0d at %h (old %h, new %h)", error ? "with the error flag" : "done",
                          column, w, read_word, old_word, data));
         if (read_word == data && window == 1) fail($sformatf("commit claimed in the core reset or sweep took effect (delay %0d)", delay));
-        mask_model.set_word(column, w, read_word);
+        mask_set(column, w, read_word);
         read_check(ADDR_STAGED, error ? 4'hf : 4'h0);
       end else begin
         expect_access(1'b0, count_address(r, g), 0, 1'b0, rdata, read_error);
@@ -1691,6 +1733,7 @@ module mte_channel_tb;
     for (int q = 0; q < 32; q++) data[4 * q +: 4] = 4'(1 + q % 15);
     wait_idle();
     load_word(column, w, data);
+    write_record_words(trace_triangle(6, 0.25));
     outcome = '{0, 0, 0};
     for (int trial = 0; trial < 22; trial++) begin
       bit got;
@@ -1726,7 +1769,7 @@ module mte_channel_tb;
       if (read_word != data && read_word != old_word)
         fail($sformatf("ring reset after a commit left %h (old %h, new %h)", read_word, old_word, data));
       outcome[got ? 2 : read_word == data] += 1;
-      mask_model.set_word(column, w, read_word);
+      mask_set(column, w, read_word);
       read_check(ADDR_STAGED, 0);
     end
     $display("ring reset after a commit: %0d dropped before it took effect, %0d dropped after, %0d answered", outcome[0], outcome[1], outcome[2]);
@@ -1863,7 +1906,7 @@ module mte_channel_tb;
       wait_idle();
       expect_after_core_reset();
       set_scaler(0, 128);
-      for (int i = 0; i < 4; i++) check_mask_word(urange(0, 255), urange(0, 3));
+      for (int i = 0; i < 4; i++) check_mask_word(urange(0, 255), urange(1, 2));
       play_wait(banded_record(urange(20, 90)));
     end
     check_all_counts();

@@ -981,6 +981,7 @@ module mte_top_tb;
   endtask
 
   task automatic check_part(input int k, input int column, input int w, input int p, input string what);
+    if (!word_known[k][column][w]) fail($sformatf("%s: word %0d/%0d of channel %0d read before it was loaded", what, column, w, k));
     ring_expect(k, MASK_READ_ADDR + (column << 4) + (w << 2) + p, mask_image[k].part(column, w, p), what);
   endtask
 
