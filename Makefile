@@ -68,9 +68,10 @@ latest_layout = $(lastword build/$(1)/synth/synth.v $(wildcard build/$(1)/floorp
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
 # equivalence
-.PHONY: equiv-mte_channel views-mte_channel
+.PHONY: equiv-mte_channel views-mte_channel views-mte_top
 equiv-mte_channel: $(EQUIV_DIR)/passed
 views-mte_channel: $(CHANNEL_VIEWS)
+views-mte_top: $(TOP_VIEWS)
 
 # the final layout in GDS with the cells' layouts; the memories have none
 # and stay black boxes
@@ -166,6 +167,30 @@ flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CH
 	    done; \
 	done; \
 	exit $$failed
+
+# both levels from a clean checkout to GDS, the whole sign-off of each level,
+# then the project's own checks; every step runs, and any failure fails the target
+.PHONY: signoff handoff
+signoff:
+	@failed=0; \
+	$(MAKE) gds-mte_channel views-mte_channel gds-mte_top views-mte_top || failed=1; \
+	$(MAKE) signoff-mte_channel || failed=1; \
+	$(MAKE) signoff-mte_top || failed=1; \
+	$(MAKE) -k own-checks || failed=1; \
+	exit $$failed
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+
+handoff: gds-mte_channel gds-mte_top views-mte_channel views-mte_top
+	@mkdir -p $(HANDOFF)
+	$(foreach block,$(BLOCKS),cp build/$(block)/final/final.gds $(HANDOFF)/$(block).gds && \
+	    cp build/$(block)/final/final.v $(HANDOFF)/$(block).v && \
+	    cp build/$(block)/views/$(block).lef $(HANDOFF)/$(block).lef && \
+	    cp build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib build/$(block)/views/$(block)_tt.lib $(HANDOFF)/ && \
+	    cp build/$(block)/views/$(block)_ss.spef build/$(block)/views/$(block)_ff.spef build/$(block)/views/$(block)_tt.spef $(HANDOFF)/ && \
+	    cp constraints/$(block).func.sdc constraints/$(block).shift.sdc $(HANDOFF)/ &&) true
+	@ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(foreach block,$(BLOCKS),build/$(block))

@@ -1,4 +1,5 @@
 set root [file normalize $::env(FLOW_ROOT)]
+set block $::env(FLOW_BLOCK)
 set out [file normalize $::env(FLOW_OUT)]
 set corner $::env(FLOW_CORNER)
 set source_stage place
@@ -9,15 +10,15 @@ file mkdir $out
 
 # one corner a session, or the fast view takes the slow clock-to-output
 set ::env(FLOW_CORNERS) $corner
-source $root/flow/mte_channel/setup.tcl
+source $root/flow/$block/setup.tcl
 foreach library $libraries($corner) {
   read_liberty $library
 }
-read_db $root/build/mte_channel/$source_stage/$source_stage.odb
+read_db $root/build/$block/$source_stage/$source_stage.odb
 source $rc_file
 
 # the driving cells name the slow library and would add their delay to every arc
-set sdc_in [open $root/constraints/mte_channel.func.sdc]
+set sdc_in [open $root/constraints/$block.func.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set kept {}
@@ -26,7 +27,7 @@ foreach line [split $sdc_text "\n"] {
     lappend kept $line
   }
 }
-set view_sdc $out/mte_channel_$corner.sdc
+set view_sdc $out/${block}_$corner.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
@@ -41,8 +42,8 @@ unset_case_analysis [get_ports scan_en]
 
 if {$source_stage in {route final}} {
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $out/mte_channel_$corner.spef
-  read_spef $out/mte_channel_$corner.spef
+  write_spef $out/${block}_$corner.spef
+  read_spef $out/${block}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -51,8 +52,8 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_clock_latency -digits 1
-write_timing_model -library_name mte_channel_$corner -cell_name mte_channel $out/mte_channel_$corner.lib
+write_timing_model -library_name ${block}_$corner -cell_name $block $out/${block}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/mte_channel.lef
+  write_abstract_lef -bloat_occupied_layers $out/$block.lef
 }
