@@ -20,15 +20,28 @@ $(eval $(call synth_rules,mte_top,$(CHANNEL_VIEWS)))
 # timing views and abstract of the channel, one session a corner
 VIEW_SOURCE ?= final
 
-$(STAMPS)/mte_channel.views: build/mte_channel/$(VIEW_SOURCE)/$(VIEW_SOURCE).odb flow/mte_channel/views.tcl flow/mte_channel/setup.tcl constraints/mte_channel.func.sdc $(KIT)/kit.sha256 FORCE
+$(STAMPS)/mte_channel.views: build/mte_channel/$(VIEW_SOURCE)/$(VIEW_SOURCE).odb flow/views.tcl flow/mte_channel/setup.tcl constraints/mte_channel.func.sdc $(KIT)/kit.sha256 FORCE
 	$(call update_stamp,$@,$(filter-out FORCE,$^))
 
 build/mte_channel/views/mte_channel_%.lib: $(STAMPS)/mte_channel.views
 	@mkdir -p $(@D)
 	FLOW_BLOCK=mte_channel FLOW_CORNER=$* FLOW_SOURCE=$(VIEW_SOURCE) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$(@D) FLOW_THREADS=$(THREADS) \
-	    $(ROUTER) -exit flow/mte_channel/views.tcl 2>&1 | tee $(@D)/views_$*.log
+	    $(ROUTER) -exit flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 build/mte_channel/views/mte_channel.lef: build/mte_channel/views/mte_channel_ss.lib
+
+# the top's hand-off views, from its final layout
+TOP_VIEWS := build/mte_top/views/mte_top.lef $(foreach corner,ss ff tt,build/mte_top/views/mte_top_$(corner).lib)
+
+$(STAMPS)/mte_top.views: build/mte_top/final/final.odb flow/views.tcl flow/mte_top/setup.tcl constraints/mte_top.func.sdc $(CHANNEL_VIEWS) $(KIT)/kit.sha256 FORCE
+	$(call update_stamp,$@,$(filter-out FORCE,$^))
+
+build/mte_top/views/mte_top_%.lib: $(STAMPS)/mte_top.views
+	@mkdir -p $(@D)
+	FLOW_BLOCK=mte_top FLOW_CORNER=$* FLOW_SOURCE=final FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$(@D) FLOW_THREADS=$(THREADS) \
+	    $(ROUTER) -exit flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+build/mte_top/views/mte_top.lef: build/mte_top/views/mte_top_ss.lib
 
 # layout stages, one session of the router each; the router's own options for
 # the clock tree bound its skew and aim below the 60 ps clock slew limit
