@@ -14,3 +14,19 @@ mte_channel,setup_slack_ns,0.088293
 mte_channel,synth_cells,24314
 mte_channel,timed_endpoints,21846
 mte_channel,wire_length_um,198068
+mte_top,bench_access_ring_cycles,14
+mte_top,bench_fail_latency_cycles,17
+mte_top,bench_window_cycles,64
+mte_top,cell_area_um2,2775.35
+mte_top,core_area_um2,308262
+mte_top,die_area_um2,309489
+mte_top,excepted_endpoints,340
+mte_top,exceptions,14
+mte_top,hold_slack_ns,0.002392
+mte_top,max_delays_ns,1
+mte_top,period_ns,1
+mte_top,power_mw,468.626
+mte_top,setup_slack_ns,0.091862
+mte_top,synth_cells,9786
+mte_top,timed_endpoints,12614
+mte_top,wire_length_um,334009

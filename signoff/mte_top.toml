@@ -69,6 +69,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after the floorplan"
 
+# both resets are asynchronous at the pins; each enters a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta"]
+reason = "core reset pin into its two-flop synchronizer (mte_reset_sync), whose stages carry no reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta"]
+reason = "ring reset pin into its two-flop synchronizer (mte_reset_sync), whose stages carry no reset"
+
+# the handshake of the top's own registers between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub_regs.u_cdc.ring_req", "u_hub_regs.u_cdc.core_ack", "u_hub_regs.u_cdc.core_ready"]
+reason = "request, acknowledge and ready flags of the four-phase handshake, each into a two-flop synchronizer (mte_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.hub_addr", "u_ring_ctrl.hub_wdata", "u_ring_ctrl.hub_write"]
+to = ["u_hub_regs.u_cdc.core_payload"]
+reason = "request fields, held stable by the ring controller while the request is high, and copied once through the clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub_regs.u_cdc.held_rdata", "u_hub_regs.u_cdc.refused"]
+to = ["u_hub_regs.u_cdc.ring_rdata", "u_hub_regs.u_cdc.ring_error"]
+reason = "read data and error flag, held by the core side while its acknowledge is high, and taken by the ring side once the synchronized acknowledge is seen"
+
 # bumps on a 40 um pitch for each rail, 16 um pads; each pad feeds the grid where its M9
 # straps cross the M8 straps of its rail, as the floorplan stage lists them in bumps.toml
 [power]

@@ -55,17 +55,20 @@ tapcell -distance 25 \
   -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
-# pins on the notch edges, each the least M4 or M5 shape with one end on the edge.
-# The router takes the notch for an obstruction and marks a short and an end-of-line
-# spacing at each of these pins, which no wire mends; the sign-off check marks none.
+# pins on the notch edges, each the least M4 or M5 shape, standing off the edge.
+# The router takes the notch for an obstruction, and a pin that touches it is a short
+# and an end-of-line spacing fault that no wire mends; 0.072 um is the spacing to wide
+# metal, which the notch counts as.
 set pin_length 0.084
+set notch_setback 0.072
 proc pin_on_notch {name edge along} {
+  set middle [expr {$::notch_setback + $::pin_length / 2}]
   if {$edge eq "notch_south"} {
     place_pin -pin_name $name -layer M5 -pin_size [list 0.024 $::pin_length] \
-      -location [list $along [expr {$::notch_y - $::pin_length / 2}]]
+      -location [list $along [expr {$::notch_y - $middle}]]
   } else {
     place_pin -pin_name $name -layer M4 -pin_size [list $::pin_length 0.024] \
-      -location [list [expr {$::notch_x - $::pin_length / 2}] $along]
+      -location [list [expr {$::notch_x - $middle}] $along]
   }
 }
 

@@ -100,20 +100,22 @@ set halo $target(halo)
 lassign [box_of u_channel_1] - - left
 lassign [box_of u_channel_2] right - - top
 region hub [list [expr {$left + $halo}] $target(core_inset) [expr {$right - $halo}] $top] {
-  {^u_(totals|stop|ring_ctrl|hub_regs|core_reset|ring_reset)\.}
+  {^u_(totals|stop|ring_ctrl|hub_regs|ring_reset)\.}
+  {^u_core_reset\.(meta|synced|spread|rst_n\\\[8\\\])}
   {^g_link\\\[\d\\\]\.u_hit_out\.}
   {^sweep_left}
 }
 
 # the last replay stage of each channel faces the partition's replay pins, since the
-# partition needs its replay inputs early in the cycle
+# partition needs its replay inputs early in the cycle; the channel's copy of the last
+# reset stage joins it, beside the reset pin
 set depth [expr {$target(channel_y) / 2.0}]
 foreach {name column row orient} $target(partitions) {
   regexp {(\d+)$} $name -> channel
   set xs {}
   set edge {}
   foreach iterm [[$design findInst $name] getITerms] {
-    if {[string match replay_* [[$iterm getMTerm] getName]]} {
+    if {[string match replay_* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "core_rst_n"} {
       set pin [$iterm getBBox]
       lappend xs [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin xMax]) / $dbu}]
       set edge [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
@@ -128,7 +130,8 @@ foreach {name column row orient} $target(partitions) {
   } else {
     set box [list $low [expr {$y0 - $depth}] $high [expr {$y0 - $halo}]]
   }
-  region replay_$channel $box [list "^g_link\\\\\\\[$channel\\\\\\\]\\.u_replay_out\\."]
+  region replay_$channel $box [list "^g_link\\\\\\\[$channel\\\\\\\]\\.u_replay_out\\." \
+    "^u_core_reset\\.rst_n\\\\\\\[$channel\\\\\\\]"]
 }
 
 # the first hit stage of the upper rows: channels 5 and 7 at the mouth of the channel

@@ -1,0 +1,162 @@
+set block [ord::get_db_block]
+
+# the regions have placed the hub and the stages; lifted now, since the legalizer
+# keeps every cell outside a group out of its region, and the tree's buffers and
+# repair's would stand at the hub's ends, up to 140 um from their loads
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# clock pin to register latency inside the partition, as its slow view gives it:
+# the middle of the min and max clock tree paths at the given input slew
+proc view_insertion {lines pin slew} {
+  set inside 0
+  set kind ""
+  set template ""
+  set found {}
+  foreach line $lines {
+    if {[string match "*pin(\"$pin\")*" $line]} {
+      set inside 1
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path} $line -> kind]} {
+      set template ""
+    } elseif {$kind ne "" && [regexp {cell_rise\((\w+)\)} $line -> template]} {
+    } elseif {$template ne "" && [regexp {values\("([^"]+)"\)} $line -> values]} {
+      dict set found $kind [interpolate [table_index $lines $template] [split $values ,] $slew]
+      set kind ""
+      set template ""
+      if {[dict size $found] == 2} {
+        return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+      }
+    }
+  }
+  error "no clock tree paths at pin $pin in the view"
+}
+
+proc table_index {lines template} {
+  set at [lsearch -glob $lines "*lu_table_template($template)*"]
+  foreach line [lrange $lines $at [expr {$at + 4}]] {
+    if {[regexp {index_1\("([^"]+)"\)} $line -> index]} {
+      return [split $index ,]
+    }
+  }
+  error "no index for $template"
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last} {incr i} {
+    if {$x <= [lindex $xs [expr {$i + 1}]] || $i == $last - 1} {
+      break
+    }
+  }
+  set x0 [lindex $xs $i]
+  set x1 [lindex $xs [expr {$i + 1}]]
+  set y0 [lindex $ys $i]
+  set y1 [lindex $ys [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * (min(max($x, $x0), $x1) - $x0) / ($x1 - $x0)}]
+}
+
+set view_file $::env(FLOW_ROOT)/build/mte_channel/views/mte_channel_ss.lib
+set stream [open $view_file]
+set view_lines [split [read $stream] "\n"]
+close $stream
+
+# tree of strong buffers with leaves of at most 16 registers; the partitions' clock
+# pins count with the latency of their views
+set tree_options {}
+if {[info exists ::env(FLOW_TREE_OPTIONS)]} {
+  set tree_options $::env(FLOW_TREE_OPTIONS)
+}
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 16 \
+  {*}$tree_options
+
+# tree figures
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts
+report_clock_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -digits 1
+report_check_types -max_slew -max_count 5 -digits 1
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# the top's registers against the partitions' own, at the slow corner
+proc rise_latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+foreach clock {clk ring_clk} {
+  set registers [dict get [::clock_arrival::sinks $clock] ss]
+  set top_mean [::clock_arrival::mean $registers]
+  set inside [view_insertion $view_lines $clock 30]
+  set partitions {}
+  foreach inst [get_cells -filter "ref_name == mte_channel" *] {
+    lappend partitions [expr {[rise_latency [get_pins [get_full_name $inst]/$clock] ss] + $inside}]
+  }
+  set partition_mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+  puts [format "clock %s: top registers %.1f to %.1f ps, mean %.1f; partition pins plus %.1f ps inside, %.1f to %.1f, mean %.1f" \
+    $clock [tcl::mathfunc::min {*}[dict values $registers]] [tcl::mathfunc::max {*}[dict values $registers]] $top_mean \
+    $inside [tcl::mathfunc::min {*}$partitions] [tcl::mathfunc::max {*}$partitions] $partition_mean]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# every switching input meets a buffer before its logic, which repair keeps by dont_touch
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en} || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name input -net_name input]
+    set_dont_touch $buffer
+    puts "input buffer: [$bterm getName]"
+  }
+}
+
+# slews of the data nets that the tree's cells pushed aside
+repair_design
+
+# setup, then hold at both corners; flat timing reads hold a few ps worse than the
+# partition's views, so that much is kept in hand
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+
+# results
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_skew -digits 1
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max -path_group clk -fields {slew capacitance fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

@@ -1,0 +1,58 @@
+source $::env(FLOW_ROOT)/flow/mte_top/targets.tcl
+
+# clock trunks held to their layers, by a command of the router's own
+set trunk_layers [join $target(clock_layers) -]
+source $::env(FLOW_ROOT)/tools/route_trunks.tcl
+
+# global route; without -allow_congestion any overflow left stops the stage
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# repair on the global routes, each change routed again
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# extraction reads hold up to 10 ps worse than these estimates, and flat timing a
+# few ps worse again
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 16
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# detailed route up to M7; M8 and M9 carry the supplies alone
+detailed_route \
+  -output_drc $out/route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+# the router must leave no violation
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+  set report [open $out/route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "route: $violations violations left"
+if {$violations} {
+  error "detailed route left $violations violations, see $out/route_drc.rpt"
+}
