@@ -168,8 +168,14 @@ proc side_of {bterm} {
   if {[info exists ::target(notch_x)]} {
     set notch_x [expr {round($::target(notch_x) * $::dbu)}]
     set notch_y [expr {round($::target(notch_y) * $::dbu)}]
-    if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} { return notch_south }
-    if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} { return notch_west }
+    set setback 0
+    if {[info exists ::target(notch_setback)]} {
+      set setback [expr {round($::target(notch_setback) * $::dbu)}]
+    }
+    set below [expr {$notch_y - [$box yMax]}]
+    set beside [expr {$notch_x - [$box xMax]}]
+    if {$below >= 0 && $below <= $setback && [$box xMin] >= $notch_x} { return notch_south }
+    if {$beside >= 0 && $beside <= $setback && [$box yMin] >= $notch_y} { return notch_west }
   }
   return inside
 }

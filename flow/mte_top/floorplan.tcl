@@ -60,7 +60,7 @@ tapcell -distance 25 \
 # and an end-of-line spacing fault that no wire mends; 0.072 um is the spacing to wide
 # metal, which the notch counts as.
 set pin_length 0.084
-set notch_setback 0.072
+set notch_setback $target(notch_setback)
 proc pin_on_notch {name edge along} {
   set middle [expr {$::notch_setback + $::pin_length / 2}]
   if {$edge eq "notch_south"} {

@@ -36,6 +36,8 @@ set target(die_width)  [expr {[lindex $target(columns) 3] + $partition_width + $
 set target(die_height) [expr {[lindex $target(rows) 2] + $partition_height + $target(margin_y)}]
 set target(notch_x)    [expr {[lindex $target(columns) 1] + $partition_width + $target(channel_x)}]
 set target(notch_y)    [lindex $target(rows) 1]
+# pins stand this far off the notch edges, the spacing to wide metal
+set target(notch_setback) 0.072
 set target(outline) [list \
   0 0 $target(die_width) 0 $target(die_width) $target(notch_y) \
   $target(notch_x) $target(notch_y) $target(notch_x) $target(die_height) 0 $target(die_height)]
