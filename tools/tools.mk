@@ -61,7 +61,7 @@ block_views = $(if $(filter mte_top,$(1)),$(CHANNEL_VIEWS))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),floorplan,build/$(block)/synth/synth.v,$(call block_views,$(block)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),place,build/$(block)/floorplan/floorplan.odb,$(call block_views,$(block)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),cts,build/$(block)/place/place.odb,$(call block_views,$(block)) tools/tools.mk)))
-$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),route,build/$(block)/cts/cts.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),route,build/$(block)/cts/cts.odb,$(call block_views,$(block)) tools/route_trunks.tcl)))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),final,build/$(block)/route/route.odb,$(call block_views,$(block)))))
 
 # equivalence of the channel's netlist with its RTL, in a folder named after
