@@ -105,6 +105,8 @@ A replay region is half a channel deep and reaches 10 µm past the partition's r
 The hit buses of channels 5 and 7 go down the strip along the notch into the top of the hub, and those of channels 4 and 6 go down the gap between the columns and along the channel under the west leg.
 Each hit stage then spans about half the way, and neither the mouth of the upper channel nor the channel under the west leg carries all four upper buses.
 The first replay stages are left free and settle near the replay pins.
+Each partition's copy of the last core reset stage joins that partition's replay region, beside its ``core_rst_n`` pin, and the hub keeps the ninth copy.
+The regions hold only through placement: the clock tree stage removes them, because the legalizer kept tree and repair buffers out of them, which left 70 to 120 ps of skew among the hub's registers and 67 ps of clock slew in a first run.
 The target density is 0.40, and every partition has a keep-out of 0.540 µm, both as a placement blockage and as a gap in the rows.
 Taps stand every 25 µm along the rows, which keeps every cell within the kit's 30 µm of a tap in the 12 µm channels and the 6 µm margins too.
 
@@ -112,7 +114,8 @@ Pins
 ----
 
 The replay links enter on the two inner edges of the notch.
-Each pin is the least shape that its layer allows (0.084 µm long), with one end on the edge, and the pins of a link are 0.384 µm apart (eight M5 tracks) in the order valid, first, last, ready, data.
+Each pin is the least shape that its layer allows (0.084 µm long) and stands 0.072 µm off the notch edge, and the pins of a link are 0.384 µm apart (eight M5 tracks) in the order valid, first, last, ready, data.
+The router takes the notch for an obstruction, so a pin that touches its edge is a short and an end-of-line spacing fault that no wire can mend; 0.072 µm is the spacing to wide metal, and smaller setbacks of 0.025 to 0.048 µm still left one marker at each pin.
 
 ============================= ============ ===== ================================================
 Pins                          Edge         Layer Places
