@@ -41,3 +41,49 @@ The record of each run is the file named in the first column.
      - --
      - 30,354
      - 10,678
+   * - ``channel-first-signoff.rst``
+     - fb450be
+     - mte_channel
+     - sign-off, OPEN
+     - +88
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 32,247
+     - 10,764
+   * - ``top-first-signoff.rst``
+     - ee701ae
+     - mte_top
+     - sign-off, OPEN
+     - +92
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 19,385 and 8 partitions
+     - 172,857
+   * - ``channel-signoff-pass.rst``
+     - ee701ae
+     - mte_channel
+     - sign-off, PASS
+     - +88
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 32,247
+     - 10,764
+   * - ``own-checks.rst``
+     - ee701ae
+     - both
+     - own checks
+     - +88 flat
+     - 0
+     - -3.5 flat
+     - --
+     - --
+     - --
+     - --
+
+The pictures under ``pictures/`` are the final layouts of both levels, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
