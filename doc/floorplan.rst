@@ -186,7 +186,7 @@ The chains are stitched after a first global placement (``flow/scan_stitch.tcl``
 ======= ============ ================== =======================
 Chain   Clock        Ports              Flip-flops
 ======= ============ ================== =======================
-0       ``clk``      ``scan_in[0]``,    4,590
+0       ``clk``      ``scan_in[0]``,    4,591
                      ``scan_out[0]``
 1       ``ring_clk`` ``scan_in[1]``,    257
                      ``scan_out[1]``
@@ -202,7 +202,7 @@ The tie that held each ``scan_out`` low in the RTL is removed, and a buffer from
 Timing views
 ------------
 
-The partition's abstract (``mte_channel.lef``) and one Liberty view for each of SS, FF and TT (``mte_channel_ss.lib`` and so on) are written from the placed design into ``build/mte_channel/views/``.
+The partition's abstract (``mte_channel.lef``) and one Liberty view for each of SS, FF and TT (``mte_channel_ss.lib`` and so on) are written from the final, routed layout with extracted parasitics into ``build/mte_channel/views/`` (``flow/views.tcl``), together with the SPEF of each corner.
 Each corner is written in a session of its own with only that corner's libraries, so that no view takes another corner's clock-to-output.
 The constraints are read without their ``set_driving_cell`` lines, which would add the driver's delay to every arc of the view.
 The scan enable is left free, so the views hold the scan arcs as well as the functional ones.
