@@ -140,6 +140,7 @@ module mte_channel_tb;
   real period_ns = 1.0;
   real ring_half_ns = 5.0;
   real ring_phase_ns;
+  bit ring_phase_set;
 
   int cyc = 0;
   int ring_cyc = 0;
@@ -439,7 +440,9 @@ module mte_channel_tb;
     forever #(period_ns * 1.0ns / 2.0) clk = ~clk;
   end
 
+  // the phase is drawn from the seed at time zero, so wait for it
   initial begin
+    wait (ring_phase_set);
     #(ring_phase_ns * 1.0ns);
     forever #(ring_half_ns * 1.0ns) ring_clk = ~ring_clk;
   end
@@ -2041,6 +2044,7 @@ module mte_channel_tb;
     rng = 32'h9e37_79b9 ^ (seed * 32'h0001_0003);
     repeat (8) void'(random32());
     ring_phase_ns = 0.137 + 0.731 * (seed % 13);
+    ring_phase_set = 1;
     mask_model = new();
     counts_zero();
     $display("test %s seed %0d ring phase %0.3f ns", test_name, seed, ring_phase_ns);
