@@ -62,7 +62,8 @@ $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),floorplan,build/$(b
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),place,build/$(block)/floorplan/floorplan.odb,$(call block_views,$(block)))))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),cts,build/$(block)/place/place.odb,$(call block_views,$(block)) tools/tools.mk)))
 $(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),route,build/$(block)/cts/cts.odb,$(call block_views,$(block)) tools/route_trunks.tcl)))
-$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),final,build/$(block)/route/route.odb,$(call block_views,$(block)))))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),eco,build/$(block)/route/route.odb,$(call block_views,$(block)) flow/eco.tcl tools/routed_repair.tcl)))
+$(foreach block,$(BLOCKS),$(eval $(call stage_rules,$(block),final,build/$(block)/eco/eco.odb,$(call block_views,$(block)))))
 
 # equivalence of the channel's netlist with its RTL, in a folder named after
 # the netlist; the checker wants real paths and its inputs one folder below the job
