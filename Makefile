@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BLOCKS := mte_channel mte_top
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := floorplan place cts route eco final
 THREADS ?= 4
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -146,13 +146,8 @@ $(foreach block,$(BLOCKS),targets-$(block)): targets-%: $(KIT)/kit.sha256
 	    openroad -exit -no_init flow/check_targets.tcl 2>&1 | tee $(OWN_OUT)/$*/reports/targets.log | grep -E '^(PASS|FAIL|NOTE|targets)'
 
 # the top with the partition's netlist in each instance, one session a mode and
-# corner; final layouts are extracted first, once for every corner
-$(OWN_OUT)/%/parasitics/final.spef: build/%/final/final.def flow/extract_parasitics.tcl $(KIT)/kit.sha256
-	@mkdir -p $(@D)
-	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) EXTRACT_LAYOUT=$< EXTRACT_SPEF=$@ \
-	    openroad -exit -no_init flow/extract_parasitics.tcl > $(@D)/extract.log 2>&1
-
-flat_spef = $(or $(FLAT_$(1)_SPEF),$(if $(and $(wildcard build/mte_top/final/final.v),$(wildcard build/mte_channel/final/final.v)),$(OWN_OUT)/$(2)/parasitics/final.spef))
+# corner, on the parasitics that each final stage extracted
+flat_spef = $(or $(FLAT_$(1)_SPEF),$(if $(and $(wildcard build/mte_top/final/final.v),$(wildcard build/mte_channel/final/final.v)),build/$(2)/final/final.spef))
 
 flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CHANNEL,mte_channel)
 	@mkdir -p $(OWN_OUT)/mte_top/flat_timing

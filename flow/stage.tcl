@@ -9,7 +9,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 set_thread_count $threads
 file mkdir $out
 
-set stages {synth floorplan place cts route final}
+set stages {synth floorplan place cts route eco final}
 if {$stage ni $stages || $stage eq "synth"} {
     error "no layout stage $stage"
 }
@@ -51,7 +51,7 @@ if {$stage ne "floorplan"} {
 
 # constraints
 set sdc_file $root/constraints/$block.func.sdc
-set ::clock_tree_built [expr {$stage in {route final}}]
+set ::clock_tree_built [expr {$stage in {route eco final}}]
 read_sdc $sdc_file
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -1,3 +1,9 @@
+source $::env(FLOW_ROOT)/flow/mte_channel/targets.tcl
+
+# clock trunks held to their layers, by a command of the router's own
+set trunk_layers [join $target(clock_layers) -]
+source $::env(FLOW_ROOT)/tools/route_trunks.tcl
+
 # markers in a report of the router
 proc markers {file} {
   set count 0
@@ -15,7 +21,10 @@ proc markers {file} {
 
 # global route; the rounds run on until no gcell edge is over its adjusted
 # capacity, which leaves the congestion report empty
-set_global_routing_layer_adjustment M2-M6 0.25
+# M6 also carries the clock trunks, and at 0.25 a few edges between the count
+# memories came out one track short
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.15
 file delete $out/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 set overflow [markers $out/congestion.rpt]

@@ -33,7 +33,7 @@ proc wire_segments {net} {
   return $segments
 }
 
-# clock nets above the leaf buffers reach no register or partition pin and must
+# clock nets above the leaf buffers reach only buffers and clock gates, and must
 # run on M6 and M7; below M6 they may only drop to their pins, so a segment
 # there longer than 5 um stops the stage
 set trunks 0
@@ -50,7 +50,10 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
       incr buffers
     } else {
       incr sinks
@@ -87,8 +90,12 @@ check_placement
 global_connect
 drt::check_drc -output_file $out/final_drc.rpt
 
+# parasitics of the final wiring, for the project's own timing reports
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+
 # results
-estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_tns
