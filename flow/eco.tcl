@@ -34,6 +34,24 @@ report_tns -min
 report_checks -path_delay min -format end -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
+# every switching input still meets a buffer or an inverter first
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en} || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $bare]} {
+  error "inputs that meet logic with no buffer: [join $bare { }]"
+}
+
 # the repaired wiring must be clean
 check_antennas -report_file $out/antenna.rpt
 drt::check_drc -output_file $out/eco_drc.rpt

@@ -143,6 +143,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# logic that repair rebuilds could take an input's net as its own leaf, so the
+# nets between the ports and their buffers are kept as they are
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk ring_clk scan_en} && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+
 # slews of the data nets that the tree's cells pushed aside
 repair_design
 

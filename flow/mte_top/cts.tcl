@@ -67,7 +67,9 @@ set view_lines [split [read $stream] "\n"]
 close $stream
 
 # tree of strong buffers with leaves of at most 16 registers; the partitions' clock
-# pins count with the latency of their views
+# pins count with the latency of their views. A trunk piece of 135 um between
+# two buffers reached 66 ps of slew at SS, over the 60 ps clock limit, so no
+# piece is longer than 100 um
 set tree_options {}
 if {[info exists ::env(FLOW_TREE_OPTIONS)]} {
   set tree_options $::env(FLOW_TREE_OPTIONS)
@@ -76,6 +78,7 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_size 16 \
+  -distance_between_buffers 100 \
   {*}$tree_options
 
 # tree figures
@@ -135,6 +138,14 @@ foreach bterm [$block getBTerms] {
       -buffer_name input -net_name input]
     set_dont_touch $buffer
     puts "input buffer: [$bterm getName]"
+  }
+}
+
+# logic that repair rebuilds could take an input's net as its own leaf, so the
+# nets between the ports and their buffers are kept as they are
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk ring_clk scan_en} && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
 }
 
