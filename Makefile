@@ -56,7 +56,8 @@ early-$(1): $(KIT)/kit.sha256 build/$(1)/synth/synth.v
 
 .PHONY: signoff-$(1) check-$(1)
 signoff-$(1): $(KIT)/kit.sha256
-	signoff run signoff/$(1).toml -j $(THREADS)
+	$(if $(filter mte_top,$(1)),$(PYTHON) flow/power_sources.py --check --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.toml)
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 check-$(1): build/$(1)/place/place.odb
 	FLOW_BLOCK=$(1) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) openroad -exit -no_init flow/check_floorplan.tcl
@@ -66,6 +67,11 @@ endef
 latest_layout = $(lastword build/$(1)/synth/synth.v $(wildcard build/$(1)/floorplan/floorplan.def build/$(1)/place/place.def))
 
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
+
+# the top's bump sources in its sign-off settings, from its floorplan
+.PHONY: power-sources
+power-sources: build/mte_top/floorplan/floorplan.odb
+	$(PYTHON) flow/power_sources.py --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.toml
 
 # equivalence
 .PHONY: equiv-mte_channel views-mte_channel views-mte_top
@@ -154,7 +160,15 @@ flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CH
 	@failed=0; \
 	for mode in $(MODES); do \
 	    for corner in $(CORNERS); do \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLOW_KIT=$(KIT) \
+	        reference=; \
+	        if [ -n "$(call flat_spef,TOP,mte_top)" ]; then \
+	            FLAT_MODE=$$mode FLAT_CORNER=$$corner FLOW_KIT=$(KIT) \
+	                FLAT_TOP_NETLIST=$(or $(NETLIST_mte_top),build/mte_top/final/final.v) FLAT_TOP_SPEF=$(call flat_spef,TOP,mte_top) \
+	                FLAT_PARTITION_VIEW=build/mte_channel/views/mte_channel_$$corner.lib \
+	                timeout 1800 sta -exit flow/port_reference.tcl > $(OWN_OUT)/mte_top/flat_timing/reference_$${mode}_$$corner.log 2>&1 || failed=1; \
+	            reference=$$(sed -n 's/^port reference: \([a-z_]*\) \(.*\)$$/\1 \2/p' $(OWN_OUT)/mte_top/flat_timing/reference_$${mode}_$$corner.log | tr '\n' ' '); \
+	        fi; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLOW_KIT=$(KIT) FLAT_REFERENCE="$$reference" \
 	            FLAT_TOP_NETLIST=$(NETLIST_mte_top) FLAT_CHANNEL_NETLIST=$(NETLIST_mte_channel) \
 	            FLAT_TOP_SPEF=$(call flat_spef,TOP,mte_top) FLAT_CHANNEL_SPEF=$(call flat_spef,CHANNEL,mte_channel) \
 	            timeout 3600 sta -exit flow/flat_timing.tcl > $(OWN_OUT)/mte_top/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \

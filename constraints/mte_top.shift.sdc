@@ -19,8 +19,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# timed flat with the partitions' netlists, the ports keep the reference
+# registers of the top's own timing, which sees the partitions as cells
+if {[info exists ::flat_port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins $::flat_port_reference(clk)]]
+  set ring [list -clock ring_clk -reference_pin [get_pins $::flat_port_reference(ring_clk)]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # clk: replay links keep their budgets
 set replay_inputs [get_ports {replay_valid[*] replay_first[*] replay_last[*] replay_data[*]}]

@@ -67,7 +67,9 @@ if {[llength $partitions] != 8 || $linked != 8} {
     exit 1
 }
 
-# parasitics, read again after the constraints, whose loads are timed wrongly until then
+# parasitics, read once after the constraints, whose loads are timed wrongly
+# until then; a second read_spef -path of a partition adds its wire
+# capacitance to the first
 proc read_parasitics {} {
     if {$::top_spef ne ""} {
         read_spef $::top_spef
@@ -78,11 +80,23 @@ proc read_parasitics {} {
         }
     }
 }
-read_parasitics
 
-# the clocks propagate once both trees are built
+# the clocks propagate once both trees are built, and the port delays then
+# count from the registers that the top's own timing takes as reference
 set ::clock_tree_built $trees_built
+if {$trees_built} {
+    set reference [setting FLAT_REFERENCE ""]
+    if {[llength $reference] != 4} {
+        puts "flat timing: no reference registers of the top's own timing for the port delays"
+        exit 1
+    }
+    array set ::flat_port_reference $reference
+    puts "flat timing: port delays of clk from $::flat_port_reference(clk), of ring_clk from $::flat_port_reference(ring_clk)"
+}
 read_sdc constraints/mte_top.$mode.sdc
+if {$trees_built} {
+    set_propagated_clock [all_clocks]
+}
 read_parasitics
 if {$top_spef ne "" || $channel_spef ne ""} {
     report_parasitic_annotation
