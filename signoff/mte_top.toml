@@ -101,7 +101,8 @@ to = ["u_hub_regs.u_cdc.ring_rdata", "u_hub_regs.u_cdc.ring_error"]
 reason = "read data and error flag, held by the core side while its acknowledge is high, and taken by the ring side once the synchronized acknowledge is seen"
 
 # bumps on a 40 um pitch for each rail, 16 um pads; each pad feeds the grid where its M9
-# straps cross the M8 straps of its rail, as the floorplan stage lists them in bumps.toml
+# straps cross the M8 straps of its rail. The sources below are generated: make
+# power-sources copies them from the floorplan stage's bumps.toml (flow/power_sources.py)
 [power]
 sources.VDD = [
   ["M9", 22.540, 16.540],
@@ -581,6 +582,54 @@ sources.VDD = [
   ["M9", 340.540, 142.540],
   ["M9", 334.540, 136.540],
   ["M9", 334.540, 142.540],
+  ["M9", 346.540, 178.540],
+  ["M9", 346.540, 184.540],
+  ["M9", 340.540, 178.540],
+  ["M9", 340.540, 184.540],
+  ["M9", 334.540, 178.540],
+  ["M9", 334.540, 184.540],
+  ["M9", 346.540, 214.540],
+  ["M9", 346.540, 220.540],
+  ["M9", 346.540, 226.540],
+  ["M9", 340.540, 214.540],
+  ["M9", 340.540, 220.540],
+  ["M9", 340.540, 226.540],
+  ["M9", 334.540, 214.540],
+  ["M9", 334.540, 220.540],
+  ["M9", 334.540, 226.540],
+  ["M9", 346.540, 256.540],
+  ["M9", 346.540, 262.540],
+  ["M9", 340.540, 256.540],
+  ["M9", 340.540, 262.540],
+  ["M9", 334.540, 256.540],
+  ["M9", 334.540, 262.540],
+  ["M9", 346.540, 298.540],
+  ["M9", 346.540, 304.540],
+  ["M9", 340.540, 298.540],
+  ["M9", 340.540, 304.540],
+  ["M9", 334.540, 298.540],
+  ["M9", 334.540, 304.540],
+  ["M9", 346.540, 334.540],
+  ["M9", 346.540, 340.540],
+  ["M9", 346.540, 346.540],
+  ["M9", 340.540, 334.540],
+  ["M9", 340.540, 340.540],
+  ["M9", 340.540, 346.540],
+  ["M9", 334.540, 334.540],
+  ["M9", 334.540, 340.540],
+  ["M9", 334.540, 346.540],
+  ["M9", 346.540, 376.540],
+  ["M9", 346.540, 382.540],
+  ["M9", 340.540, 376.540],
+  ["M9", 340.540, 382.540],
+  ["M9", 334.540, 376.540],
+  ["M9", 334.540, 382.540],
+  ["M9", 346.540, 418.540],
+  ["M9", 346.540, 424.540],
+  ["M9", 340.540, 418.540],
+  ["M9", 340.540, 424.540],
+  ["M9", 334.540, 418.540],
+  ["M9", 334.540, 424.540],
   ["M9", 382.540, 16.540],
   ["M9", 382.540, 22.540],
   ["M9", 376.540, 16.540],
@@ -743,6 +792,33 @@ sources.VDD = [
   ["M9", 664.540, 142.540],
   ["M9", 658.540, 136.540],
   ["M9", 658.540, 142.540],
+  ["M9", 706.540, 16.540],
+  ["M9", 706.540, 22.540],
+  ["M9", 700.540, 16.540],
+  ["M9", 700.540, 22.540],
+  ["M9", 694.540, 16.540],
+  ["M9", 694.540, 22.540],
+  ["M9", 706.540, 58.540],
+  ["M9", 706.540, 64.540],
+  ["M9", 700.540, 58.540],
+  ["M9", 700.540, 64.540],
+  ["M9", 694.540, 58.540],
+  ["M9", 694.540, 64.540],
+  ["M9", 706.540, 94.540],
+  ["M9", 706.540, 100.540],
+  ["M9", 706.540, 106.540],
+  ["M9", 700.540, 94.540],
+  ["M9", 700.540, 100.540],
+  ["M9", 700.540, 106.540],
+  ["M9", 694.540, 94.540],
+  ["M9", 694.540, 100.540],
+  ["M9", 694.540, 106.540],
+  ["M9", 706.540, 136.540],
+  ["M9", 706.540, 142.540],
+  ["M9", 700.540, 136.540],
+  ["M9", 700.540, 142.540],
+  ["M9", 694.540, 136.540],
+  ["M9", 694.540, 142.540],
 ]
 sources.VSS = [
   ["M9", 43.540, 37.540],
@@ -1365,4 +1441,25 @@ sources.VSS = [
   ["M9", 643.540, 121.540],
   ["M9", 637.540, 115.540],
   ["M9", 637.540, 121.540],
+  ["M9", 685.540, 37.540],
+  ["M9", 685.540, 43.540],
+  ["M9", 679.540, 37.540],
+  ["M9", 679.540, 43.540],
+  ["M9", 673.540, 37.540],
+  ["M9", 673.540, 43.540],
+  ["M9", 685.540, 73.540],
+  ["M9", 685.540, 79.540],
+  ["M9", 685.540, 85.540],
+  ["M9", 679.540, 73.540],
+  ["M9", 679.540, 79.540],
+  ["M9", 679.540, 85.540],
+  ["M9", 673.540, 73.540],
+  ["M9", 673.540, 79.540],
+  ["M9", 673.540, 85.540],
+  ["M9", 685.540, 115.540],
+  ["M9", 685.540, 121.540],
+  ["M9", 679.540, 115.540],
+  ["M9", 679.540, 121.540],
+  ["M9", 673.540, 115.540],
+  ["M9", 673.540, 121.540],
 ]
