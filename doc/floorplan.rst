@@ -11,10 +11,10 @@ Outline
 ============================ ================================================
 Item                         Value
 ============================ ================================================
-Die                          153.792 x 138.240
-Core                         (2.160, 2.160) to (151.632, 136.080)
-Core area                    20,017 µm²
-Rows                         496 rows of 2,768 sites (``asap7sc7p5t``)
+Die                          160.704 x 138.240
+Core                         (2.160, 2.160) to (158.544, 136.080)
+Core area                    20,943 µm²
+Rows                         496 rows of 2,896 sites (``asap7sc7p5t``)
 Signal layers                M2 to M6
 Supply pins                  M6 straps
 ============================ ================================================
@@ -37,8 +37,10 @@ Term                         µm²         Source
 
 The height is set by the macros.
 The core holds the 84.0 µm mask memories, an 8.64 µm channel above them, the 28.0 µm count memories and a 13.28 µm strip of rows along the north edge, 133.92 µm in all.
-The width then follows from the area, 149.61 µm of core, and with the margins is rounded to the nearest step of the die width below, 153.792 µm.
-This gives an expected utilization of 53.1% on the synthesized netlist, and the floorplan stage prints the figure again for each new netlist.
+The width then follows from the area, 149.61 µm of core, and with the margins was first rounded to the nearest step of the die width below, 153.792 µm.
+On that outline the first routed layout read 54.2%, because the cells grew by 28% from synthesis to routing, not by the fifth that the formula allows, mostly through hold buffers at the memory inputs.
+The die was therefore widened by four steps to 160.704 µm, which reads 52.1% on the routed layout of the second sign-off (``runs/channel-second-signoff.rst``) and 51.0% at placement.
+The floorplan stage prints the expected figure again for each new netlist.
 The die width is a whole number of 1.728 µm steps and the height of 8.64 µm steps, so the outline is a whole number of sites and rows, and of the M4 to M7 track pitches, for the copies that the top level mirrors.
 The core keeps 2.16 µm from the die edge on every side, the least distance that is a whole number of rows and of the M4 pitch, so the macros along the south edge start on an M4 track.
 
@@ -47,7 +49,7 @@ Macros
 
 The four mask memories ``fakeram_256x128`` have all their signal pins on one edge, on M4, 267 pins on 84 µm.
 They stand on the south edge as two mirrored pairs, and the pins of each pair face a shared column of bank logic.
-The inner memories of the two pairs stand back to back in the middle of the partition, so the two bank columns are of equal width (41.30 µm).
+The inner memories of the two pairs stand back to back in the middle of the partition, so the two bank columns are of equal width (44.75 µm).
 Column A serves banks 0 and 1 and column B serves banks 2 and 3, which matches the bank of column ``c`` being ``c mod 4``.
 
 The four count memories ``fakeregfile_64x64`` repeat the pattern above the spine, around the counter.
@@ -58,13 +60,13 @@ The counter columns are 19.44 µm wide, so that the rows between two halos are l
 Instance                             Cell                  Orient Lower left        Pins face
 ==================================== ===================== ====== ================= ===============
 ``g_bank[0].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (2.160, 2.160)    east, column A
-``g_bank[1].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (60.176, 2.160)   west, column A
-``g_bank[2].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (76.896, 2.160)   east, column B
-``g_bank[3].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (134.912, 2.160)  west, column B
-``u_counter.g_ram[0].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (40.736, 94.800)  east, counter A
-``u_counter.g_ram[1].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (68.536, 94.800)  west, counter A
-``u_counter.g_ram[2].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (76.896, 94.800)  east, counter B
-``u_counter.g_ram[3].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (104.696, 94.800) west, counter B
+``g_bank[1].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (63.632, 2.160)   west, column A
+``g_bank[2].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (80.352, 2.160)   east, column B
+``g_bank[3].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (141.824, 2.160)  west, column B
+``u_counter.g_ram[0].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (44.192, 94.800)  east, counter A
+``u_counter.g_ram[1].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (71.992, 94.800)  west, counter A
+``u_counter.g_ram[2].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (80.352, 94.800)  east, counter B
+``u_counter.g_ram[3].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (108.152, 94.800) west, counter B
 ==================================== ===================== ====== ================= ===============
 
 The floorplan script finds the memories by cell name and places them in the order of their instance names, so bank ``b`` and count memory ``k`` always take the places above.
@@ -87,12 +89,12 @@ Pins are placed by name pattern on routing tracks, 0.384 µm (eight M5 or M4 tra
 ============ ===== =============================================== ==================================
 Edge         Layer Ports                                           Place
 ============ ===== =============================================== ==================================
-north        M5    ``replay_data``, ``replay_first``,               x 66.16 to 75.00
+north        M5    ``replay_data``, ``replay_first``,               x 69.62 to 78.46
                    ``replay_last``, ``replay_ready``,
                    ``replay_valid``
-north        M5    ``core_rst_n``, ``scan_en``, ``clk``,            x 76.14 to 77.68, ``clk`` at 76.91
+north        M5    ``core_rst_n``, ``scan_en``, ``clk``,            x 79.60 to 81.14, ``clk`` at 80.36
                    ``scan_in[0]``, ``scan_out[0]``
-north        M5    ``hit_valid``, ``hit_mask``                      x 78.44 to 101.48
+north        M5    ``hit_valid``, ``hit_mask``                      x 81.90 to 104.94
 west         M4    ``ring_in_addr``, ``ring_in_data``,              y 96.97 to 116.94
                    ``ring_in_hop``, ``ring_in_kind``,
                    ``ring_in_valid``
@@ -127,7 +129,7 @@ The straps of these grids start 0.54 µm (mask memories) and 0.20 µm (count mem
 The core M5 straps stop at the macros' keep-outs, and the M6 straps run across the macros.
 
 The partition may drop 0.5% of the supply, with 3.5 mW in each mask memory and 1.5 mW in each count memory.
-An estimate on the placed design at TT (0.70 V), with these macro powers and a switching activity of 0.2 on the cells, gives 34.1 mW in all and these drops from the M6 straps:
+An estimate on the placed design of the 153.792 µm outline at TT (0.70 V), with these macro powers and a switching activity of 0.2 on the cells, gives 34.1 mW in all and these drops from the M6 straps:
 
 ============================================== =========
 Where                                          Drop
@@ -143,7 +145,7 @@ The M5 pitch of 2.16 µm halves the rail length of the 4.32 µm pitch, which gav
 Routing channels
 ----------------
 
-The table counts the nets that the global router takes across each cut, against the tracks of the layer that are neither under a supply strap nor over a macro.
+The table counts, on the 153.792 µm outline, the nets that the global router takes across each cut, against the tracks of the layer that are neither under a supply strap nor over a macro.
 Columns A and B are cut along the top of the mask memories, the spine through count memory 1, the north band beside the count memories, the counter columns halfway up, and the pin edges of mask memories 0 and 1 inside their keep-outs.
 The busiest cut, across the counter columns, uses half of its M3 tracks.
 
