@@ -85,5 +85,49 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``channel-second-signoff.rst``
+     - 1a5c74a
+     - mte_channel
+     - sign-off, FAIL (electrical)
+     - +67
+     - 0
+     - --
+     - 0
+     - --
+     - 32,838
+     - --
+   * - ``channel-second-signoff.rst``
+     - 1a5c74a
+     - mte_channel
+     - sign-off, PASS
+     - +66
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 32,837
+     - 10,817
+   * - ``top-second-signoff.rst``
+     - e05713e
+     - mte_top
+     - sign-off, PASS
+     - +56
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 19,505 and 8 partitions
+     - 180,481
+   * - ``own-checks-second.rst``
+     - e05713e
+     - both
+     - own checks
+     - +50 flat
+     - 0
+     - +12.2 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures under ``pictures/`` are the final layouts of both levels, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures under ``pictures/`` are the final layouts of both levels of the second sign-off, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
