@@ -49,3 +49,8 @@ max = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 160.704 x 138.240 um, sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22216

@@ -71,3 +71,8 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_window_cycles"
 max = 64
+
+# outline fixed at RTL freeze: the L's bounding rectangle, 714.852 x 450.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 321941
