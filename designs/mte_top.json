@@ -72,7 +72,8 @@
       "+test=sweep +kind=both +seed=8",
       "+test=latency +seed=9",
       "+test=access +seed=10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=gaps +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
