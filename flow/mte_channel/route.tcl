@@ -42,8 +42,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# hold repair pads only the ends under its margin; by default it also padded
+# ends that met it narrowly, 392 buffers here for 19 ends under the margin
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
