@@ -81,6 +81,75 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   {*}$tree_options
 
+# no rows lie under the partitions, so the builder leaves trunk pieces of up to
+# 140 um across them; one of 138 um behind a BUFx24 read 58.8 ps of clock slew
+# at SS, and one of 100 um behind a BUFx12f 57.7 ps, against the 60 ps limit.
+# The wire's own resistance sets that slew, so a stronger driver gains little:
+# a piece over 95 um gets a repeater at the corner of its route, in a channel
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc under_partition {block x y} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set long_pieces {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set farthest 0.0
+  set far_load ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_load $iterm
+    }
+  }
+  if {$farthest > 95.0} {
+    lappend long_pieces [list $net $driver $far_load $farthest]
+  }
+}
+foreach piece $long_pieces {
+  lassign $piece net driver far_load distance
+  set note ""
+  if {$distance > 95.0} {
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pin_location $far_load] load_x load_y
+    set corner [list $driver_x $load_y]
+    if {[under_partition $block $driver_x $load_y]} {
+      set corner [list $load_x $driver_y]
+    }
+    set load_pin [get_pins [[$far_load getInst] getName]/[[$far_load getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $load_pin \
+      -location [list [expr {[lindex $corner 0] / double($dbu)}] [expr {[lindex $corner 1] / double($dbu)}]] \
+      -buffer_name clkrepeat -net_name clkrepeat
+    set note ", repeater at the corner"
+  }
+  puts [format "long clock piece: %s, %.1f um to %s%s" [$net getName] $distance [[$far_load getInst] getName] $note]
+}
+detailed_placement
+
 # tree figures
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
