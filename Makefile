@@ -151,6 +151,15 @@ $(foreach block,$(BLOCKS),targets-$(block)): targets-%: $(KIT)/kit.sha256
 	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) TARGET_LAYOUT=$(call own_layout,$*) \
 	    openroad -exit -no_init flow/check_targets.tcl 2>&1 | tee $(OWN_OUT)/$*/reports/targets.log | grep -E '^(PASS|FAIL|NOTE|targets)'
 
+# hold buffers of the final layout by endpoint kind and by the stage that added them
+.PHONY: $(foreach block,$(BLOCKS),hold-buffers-$(block))
+$(foreach block,$(BLOCKS),hold-buffers-$(block)): hold-buffers-%: $(KIT)/kit.sha256 build/%/final/final.odb
+	@mkdir -p $(OWN_OUT)/$*/reports
+	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) REPORT_LAYOUT=build/$*/final/final.def REPORT_MODE=func REPORT_CORNER=ff \
+	    REPORT_FILE=$(OWN_OUT)/$*/reports/hold_buffers.txt HOLD_STAGES="$(foreach stage,cts route eco final,$(stage) build/$*/$(stage)/$(stage).v)" \
+	    openroad -exit -no_init flow/report_hold_buffers.tcl > $(OWN_OUT)/$*/reports/hold_buffers.log 2>&1
+	@tail -n 1 $(OWN_OUT)/$*/reports/hold_buffers.log
+
 # the top with the partition's netlist in each instance, one session a mode and
 # corner, on the parasitics that each final stage extracted
 flat_spef = $(or $(FLAT_$(1)_SPEF),$(if $(and $(wildcard build/mte_top/final/final.v),$(wildcard build/mte_channel/final/final.v)),build/$(2)/final/final.spef))
