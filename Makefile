@@ -187,7 +187,8 @@ flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CH
 	exit $$failed
 
 # both levels from a clean checkout to GDS, the whole sign-off of each level,
-# then the project's own checks; every step runs, and any failure fails the target
+# then the project's own checks and the proof of the partition's final netlist
+# against its RTL; every step runs, and any failure fails the target
 .PHONY: signoff handoff
 signoff:
 	@failed=0; \
@@ -195,6 +196,8 @@ signoff:
 	$(MAKE) signoff-mte_channel || failed=1; \
 	$(MAKE) signoff-mte_top || failed=1; \
 	$(MAKE) -k own-checks || failed=1; \
+	$(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/final/final.v || failed=1; \
+	$(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top || failed=1; \
 	exit $$failed
 
 # hand-off views of both levels
