@@ -200,18 +200,9 @@ signoff:
 	$(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top || failed=1; \
 	exit $$failed
 
-# hand-off views of both levels
-HANDOFF := build/handoff
-
-handoff: gds-mte_channel gds-mte_top views-mte_channel views-mte_top
-	@mkdir -p $(HANDOFF)
-	$(foreach block,$(BLOCKS),cp build/$(block)/final/final.gds $(HANDOFF)/$(block).gds && \
-	    cp build/$(block)/final/final.v $(HANDOFF)/$(block).v && \
-	    cp build/$(block)/views/$(block).lef $(HANDOFF)/$(block).lef && \
-	    cp build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib build/$(block)/views/$(block)_tt.lib $(HANDOFF)/ && \
-	    cp build/$(block)/views/$(block)_ss.spef build/$(block)/views/$(block)_ff.spef build/$(block)/views/$(block)_tt.spef $(HANDOFF)/ && \
-	    cp constraints/$(block).func.sdc constraints/$(block).shift.sdc $(HANDOFF)/ &&) true
-	@ls -l $(HANDOFF)
+# hand-off of both levels from the layouts and views that the rules above
+# made: databases, netlists, GDS, views, acceptance reports and read-back checks
+include flow/handoff.mk
 
 clean:
 	rm -rf $(KIT) $(STAMPS) $(foreach block,$(BLOCKS),build/$(block))
