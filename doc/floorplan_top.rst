@@ -115,7 +115,7 @@ Pins
 
 The replay links enter on the two inner edges of the notch.
 Each pin is the least shape that its layer allows (0.084 µm long) and stands 0.072 µm off the notch edge, and the pins of a link are 0.384 µm apart (eight M5 tracks) in the order valid, first, last, ready, data.
-The router takes the notch for an obstruction, so a pin that touches its edge is a short and an end-of-line spacing fault that no wire can mend; 0.072 µm is the spacing to wide metal, and smaller setbacks of 0.025 to 0.048 µm still left one marker at each pin.
+The router takes the notch for an obstruction, and 0.072 µm is its spacing to wide metal: with the pins touching the edge, or set back 0.025 to 0.048 µm, its check marked a short or an end-of-line spacing at each pin.
 
 ============================= ============ ===== ================================================
 Pins                          Edge         Layer Places
@@ -134,8 +134,7 @@ ring, trigger, reset and scan south        M5    x = 305.244 to 409.308, under t
 
 Channels 0 and 1 bring their replay buses along the channel under the west leg, so their pins stand next to the inner corner, over the hub.
 Channels 4 to 7 meet the west edge of the notch at the mouth of the channel between the upper rows, the middle row's pins below its centre line and the top row's above.
-The router takes the notch for an obstruction and marks a short and an end-of-line spacing at each of the 193 pins on the inner edges, which no wire can mend.
-The sign-off check of the routing finds nothing there, since no metal lies in the notch.
+On the final layout, the router's own check of the routed top and sign-off's routing and DRC checks report no violation at the 193 pins on the inner edges.
 
 Power grid and bumps
 --------------------
