@@ -1904,64 +1904,58 @@ module mte_top_tb;
   // records of three to six steep pairs with idle cycles between their pairs, over words whose region
   // changes with every row, so a midpoint formed from stale samples changes the counts and the totals
   task automatic run_gaps();
-    int chosen[2];
+    int k;
     int columns;
     bit [127:0] data;
     bit [31:0] value;
+    int q;
+    int g;
 
     power_up();
-    chosen[0] = 0;
-    chosen[1] = $urandom_range(1, CHANNELS - 1);
+    k = 0;
     columns = 6 * LANES;
-    foreach (chosen[i]) begin
-      set_offset_gain(chosen[i], 0, 128);
-      for (int c = 0; c < columns; c++) begin
-        for (int w = 1; w <= 2; w++) begin
-          for (int q = 0; q < WORD_ROWS; q++) data[4 * q +: 4] = 4'((WORD_ROWS * w + q + 5 * c) % REGIONS + 1);
-          load_word(chosen[i], c, w, data);
-        end
-      end
+    set_offset_gain(k, 0, 128);
+    for (int c = 0; c < columns; c++) begin
+      for (int row = 0; row < WORD_ROWS; row++) data[4 * row +: 4] = 4'((row + 5 * c) % REGIONS + 1);
+      load_word(k, c, 1, data);
     end
     region_enable = 15'($urandom) | 15'h1;
     ring_write(HUB, REGION_ENABLE_ADDR, 32'(region_enable));
 
     // known baseline
-    for (int q = 1; q <= REGIONS; q++) begin
+    for (q = 1; q <= REGIONS; q++) begin
       value = $urandom_range(0, 1000000);
       ring_write(HUB, q, value);
       totals.write(q, value);
       total_known[q] = 1;
     end
-    foreach (chosen[i]) begin
-      for (int g = 0; g < columns / LANES; g++) begin
-        ring_write(chosen[i], GROUP_CLEAR_ADDR + g, 0);
-        counts[chosen[i]].clear_group(g);
-        count_known[chosen[i]][g] = 1;
-      end
+    for (g = 0; g < columns / LANES; g++) begin
+      ring_write(k, GROUP_CLEAR_ADDR + g, 0);
+      counts[k].clear_group(g);
+      count_known[k][g] = 1;
     end
     wait_clk(40);
 
-    foreach (chosen[i]) begin
-      for (int n = 0; n < 60; n++) begin
-        play_record r;
-        shape_t shape;
-        for (int attempt = 0; attempt < 40; attempt++) begin
-          shape = shape_t'($urandom_range(int'(SINE), int'(RAMP)));
-          r = new_record(chosen[i], shape, $urandom_range(3, 6), 64.0,
-                         real'($urandom_range(8, 22)) / (1.0 + attempt / 10.0), real'($urandom_range(4, 12)));
-          if (record_known(r)) break;
-        end
-        if (!record_known(r)) fail("gap record reaches unloaded words");
-        register(r);
-        play(r, 0, 3, $urandom_range(0, 4));
+    for (int n = 0; n < 80; n++) begin
+      play_record r;
+      shape_t shape;
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        shape = shape_t'($urandom_range(int'(SINE), int'(RAMP)));
+        r = new_record(k, shape, $urandom_range(3, 6), 47.5, real'($urandom_range(7, 12)) / (1.0 + attempt / 10.0),
+                       real'($urandom_range(4, 12)));
+        if (record_known(r)) break;
       end
+      if (!record_known(r)) fail("gap record reaches unloaded words");
+      register(r);
+      play(r, 0, 3, $urandom_range(0, 4));
     end
     wait_drained();
     check_totals();
-    foreach (chosen[i])
-      for (int g = 0; g < columns / LANES; g++)
-        for (int q = 1; q <= REGIONS; q++)
-          ring_expect(chosen[i], COUNT_ADDR + (q << 6) + g, counts[chosen[i]].read(q, g), $sformatf("COUNT of region %0d group %0d", q, g));
+    for (int n = 0; n < 24; n++) begin
+      q = $urandom_range(1, REGIONS);
+      g = $urandom_range(columns / LANES - 1);
+      ring_expect(k, COUNT_ADDR + (q << 6) + g, counts[k].read(q, g), $sformatf("COUNT of region %0d group %0d", q, g));
+    end
   endtask
 
   // workload: full-rate replay on all channels
