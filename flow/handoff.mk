@@ -25,12 +25,18 @@ HANDOFF_$(1) := $(HANDOFF)/$(1)
 HANDOFF_FILES_$(1) := $(foreach suffix,.odb .def .v .gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc),$(HANDOFF)/$(1)/$(1)$(suffix))
 
-# database, netlist and GDS, abstract, timing views and parasitics
+# database, netlist, GDS, timing views and parasitics
 $(call copy_rule,$(HANDOFF)/$(1)/$(1).odb,$(call LAYOUT_DIR,$(1))/final.odb)
 $(call copy_rule,$(HANDOFF)/$(1)/$(1).def,$(call LAYOUT_DIR,$(1))/final.def)
 $(call copy_rule,$(HANDOFF)/$(1)/$(1).v,$(call LAYOUT_DIR,$(1))/final.v)
 $(call copy_rule,$(HANDOFF)/$(1)/$(1).gds,$(call LAYOUT_DIR,$(1))/final.gds)
-$(call copy_rule,$(HANDOFF)/$(1)/$(1).lef,$(call VIEWS_DIR,$(1))/$(1).lef)
+
+# the abstract obstructs the whole bounding rectangle, which at the top would
+# take the notch from the chip, so its obstructions are cut to the die polygon
+$(HANDOFF)/$(1)/$(1).lef: $(call VIEWS_DIR,$(1))/$(1).lef $(call LAYOUT_DIR,$(1))/final.def flow/handoff_lef.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/handoff_lef.py --lef $$< --def $(call LAYOUT_DIR,$(1))/final.def --out $$@
+
 $(foreach corner,$(HANDOFF_CORNERS),$(call copy_rule,$(HANDOFF)/$(1)/$(1)_$(corner).lib,$(call VIEWS_DIR,$(1))/$(1)_$(corner).lib)
 $(call copy_rule,$(HANDOFF)/$(1)/$(1)_$(corner).spef,$(call VIEWS_DIR,$(1))/$(1)_$(corner).spef)
 )

@@ -154,6 +154,7 @@ puts $report ""
 puts $report [format "%-24s %-6s %9s %9s %7s %9s %9s %7s" Port Side "setup" "view" diff "hold" "view" diff]
 set compared 0
 set exempt {}
+set untimed {}
 set over {}
 set missing {}
 set lowest 0.0
@@ -176,7 +177,12 @@ foreach {name direction} $ports {
             lappend row -- -- --
             continue
         }
-        if {$layout eq "--" || $view eq "--"} {
+        if {$layout eq "--"} {
+            lappend untimed "$name $side"
+            lappend row $layout $view ?
+            continue
+        }
+        if {$view eq "--"} {
             lappend missing "$name $side"
             lappend row $layout $view ?
             continue
@@ -195,19 +201,24 @@ foreach {name direction} $ports {
 puts $report [join $lines "\n"]
 puts $report ""
 puts $report "not compared, since no port delay is set and a view cannot hold a path delay that ignores the clock latency: $exempt"
-puts $report [format "%d slacks compared, differences from %+.2f to %+.2f ps, %d outside, %d constrained on one side only" \
+puts $report [format "%d slacks compared, differences from %+.2f to %+.2f ps, %d outside, %d timed in the layout and not in the view" \
     $compared $lowest $highest [llength $over] [llength $missing]]
 foreach item [lrange [concat $over $missing] 0 19] {
     puts $report "    $item"
 }
+
+# in shift mode the layout's timer passes no edge through a clock gate whose
+# test enable is held high, so the registers behind it are untimed there,
+# while the view was written with the enable free; sign-off times them
+puts $report "timed in the view and not in the layout: [llength $untimed] $untimed"
 
 set faults [expr {[llength $no_pin] + [llength $no_arc] + [llength $over] + [llength $missing]}]
 if {$compared == 0} {
     incr faults
 }
 set verdict [expr {$faults == 0 ? "PASS" : "FAIL"}]
-set summary [format "%s %d ports, %d without LEF pin, %d without Liberty arc, %d slacks compared, view minus layout %+.2f to %+.2f ps, %d outside %+g to %+g ps, %d one-sided" \
-    $verdict [expr {[llength $ports] / 2}] [llength $no_pin] [llength $no_arc] $compared $lowest $highest [llength $over] -$pessimism $optimism [llength $missing]]
+set summary [format "%s %d ports, %d without LEF pin, %d without Liberty arc, %d slacks compared, view minus layout %+.2f to %+.2f ps, %d outside %+g to %+g ps, %d untimed in the view, %d untimed in the layout" \
+    $verdict [expr {[llength $ports] / 2}] [llength $no_pin] [llength $no_arc] $compared $lowest $highest [llength $over] -$pessimism $optimism [llength $missing] [llength $untimed]]
 puts $report $summary
 close $report
 puts "view check: $block $mode $corner $summary"
