@@ -1,52 +1,230 @@
 Integration notes
 =================
 
-``mte_top`` is delivered as a hard block with its own L-shaped outline around the acquisition-memory controller.
+``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
+Figures are from the current results under ``build/`` and name the file or run that made them.
+They are refreshed from the release run, whose excerpts are committed under ``runs/``.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make handoff`` collects the views of both levels under ``build/handoff/``.
+``make handoff`` builds ``build/handoff/`` from the final layouts and views of both levels.
+It takes the layouts as they were signed off and rebuilds no stage, so ``make gds-<level> views-<level>`` must have run first.
+It fails unless every report below ends in ``PASS``.
 
-=================== =============================================== ==========================================
-View                File                                            Made by
-=================== =============================================== ==========================================
-GDS                 ``mte_top.gds``, ``mte_channel.gds``            the final stage, with the cells and SRAMs
-LEF                 ``mte_top.lef``, ``mte_channel.lef``            abstract of the routed layout
-Liberty             ``<level>_{ss,tt,ff}.lib``                      one session a corner, routed parasitics
-netlist             ``<level>.v``                                   the final stage, scan included
-SPEF                ``<level>_{ss,tt,ff}.spef``                     extraction of the routed layout
-SDC                 ``<level>.func.sdc``, ``<level>.shift.sdc``     the constraints of ``constraints/``
-=================== =============================================== ==========================================
+=========================================== ============================================================================
+File, under ``build/handoff/<level>/``      Contents and how it is made
+=========================================== ============================================================================
+``<level>.odb``, ``<level>.def``            database of the final stage, copied
+``<level>.v``                               netlist of the final stage, scan included, copied
+``<level>.gds``                             GDS of ``make gds-<level>``; the top's holds the partition's layout
+``<level>.lef``                             abstract of the routed layout (``flow/views.tcl``), obstructions cut to the die polygon (``flow/handoff_lef.py``)
+``<level>_{ss,tt,ff}.lib``                  Liberty view, one router session a corner from the ``func`` constraints without ``set_driving_cell``, scan enable free (``flow/views.tcl``)
+``<level>_{ss,tt,ff}.spef``                 parasitics of the routed layout, extracted in the same sessions
+``<level>.{func,shift}.sdc``                constraints of each mode as the SS acceptance session resolved them (``write_sdc``)
+``timing.txt``                              acceptance timing of both modes at SS, FF and TT (``flow/report_timing.tcl``, ``flow/handoff_reports.py``)
+``clock_layers.txt``                        clock nets above the leaf buffers with their length on each layer (``flow/report_clock_layers.tcl``)
+``checks/level_<corner>.txt``               the partition's abstract and Liberty view read with the top's netlist (``flow/handoff_level_check.tcl``)
+``checks/view_<mode>_<corner>.txt``         the top's own abstract, Liberty view and constraints read back (``flow/handoff_view_check.tcl``)
+=========================================== ============================================================================
 
-The SRAM figures in every view rest on the kit's typical-only SRAM models and are estimates.
+``make handoff-excerpts`` cuts the summary and the worst lines of every report into ``build/handoff/excerpts/``, and only these excerpts are committed.
 
-Outline and pins
-----------------
+The SRAMs have only typical Liberty views and no layout.
+Every SRAM delay in the Liberty views of both levels, and every power and drop figure below, therefore rests on typical models with a wider derate (``doc/constraints.rst``) and is an estimate.
+The GDS holds the SRAMs as empty cells.
 
-The die is the L polygon given in ``doc/floorplan_top.rst``.
-The notch holds the acquisition-memory controller, and the replay buses leave the block on the notch's two inner edges, channels 0 to 3 on its south edge and channels 4 to 7 on its west edge.
-``clk`` enters beside the inner corner.
-The ring host port, the trigger outputs, both resets and the scan ports are on the die's south edge under the hub.
-Signals use M1 to M7 inside the outline; M8 and M9 carry the supply grid, and the chip's bumps land on M9.
+Outline and obstruction
+-----------------------
 
-Clocks and resets
------------------
+The die is the L below (``doc/floorplan_top.rst``), and the DEF writes it as a polygon.
+The abstract's ``SIZE`` is the bounding rectangle, 714.852 x 450.360 µm.
+
+====== ====================
+Corner Coordinates (µm)
+====== ====================
+1      (0.000, 0.000)
+2      (714.852, 0.000)
+3      (714.852, 156.060)
+4      (351.378, 156.060)
+5      (351.378, 450.360)
+6      (0.000, 450.360)
+====== ====================
+
+The hand-off abstract obstructs M1 to M9 and the base layers over two rectangles, the south leg (0.000, 0.000) to (714.852, 156.060) and the west leg (0.000, 156.060) to (351.378, 450.360).
+The notch from (351.378, 156.060) to (714.852, 450.360) carries no shape of the block and is free for the chip.
+The abstract in ``build/mte_top/views/`` obstructs the whole bounding rectangle and must not be used for integration.
+
+Pins
+----
+
+Every signal pin is the least shape of its layer, 0.024 x 0.084 µm, and the pins of a bus stand 0.384 µm apart.
+The pins on the notch edges stand 0.072 µm inside the die, since the router treats the notch as an obstruction.
+
+=============================================== ============ ===== ================================= =====
+Pins                                            Edge         Layer Span (µm)                         Count
+=============================================== ============ ===== ================================= =====
+``clk``                                         notch, south M5    x = 352.380                       1
+replay link, channels 0 and 1                   notch, south M5    x = 354.912 to 374.520            48
+replay link, channel 2                          notch, south M5    x = 445.104 to 453.960            24
+replay link, channel 3                          notch, south M5    x = 617.760 to 626.616            24
+replay link, channels 4, 5, 7, 6 (upwards)      notch, west  M4    y = 279.504 to 320.616            96
+``core_rst_n``, ``ring_rst_n``, ``ring_clk``    south        M5    x = 307.548, 327.900, 362.076     3
+``trig_hit``, ``trig_fail``                     south        M5    x = 313.680 to 316.776            9
+``ring_req_*``, ``ring_rsp_*``                  south        M5    x = 328.272 to 361.320            87
+``scan_en``, ``scan_in``, ``scan_out``          south        M5    x = 305.232 to 409.320            37
+``VDD``, ``VSS``                                top          M9    120 straps each                   2
+=============================================== ============ ===== ================================= =====
+
+A replay link is 24 pins in the order valid, first, last, ready, data.
+The spans are those of ``build/handoff/mte_top/mte_top.lef``.
+
+Clocks
+------
 
 ``clk`` and ``ring_clk`` are asynchronous.
-Both resets are asynchronous at the pins and are synchronized inside, so the chip may drive them from any clock.
-They take effect four cycles of their own clock after the pin and must stay low for at least three.
+The table gives the clock insertion delay from each clock pin of the top to its registers, as the Liberty views state it (``min_clock_tree_path`` and ``max_clock_tree_path`` at zero input transition, with the early and late derates), and the arrival at the register that the port budgets count from (the register nearest the mean arrival, early and late, from ``build/handoff/mte_top/reports/timing_func_<corner>.ports``).
+
+====== ============ ======================= ====================================
+Corner Clock        Insertion in view (ps)  Arrival at the reference (ps)
+====== ============ ======================= ====================================
+SS     ``clk``      379.2 to 429.9          392.0 early, 469.4 late
+SS     ``ring_clk`` 457.1 to 488.4          458.5 early, 545.1 late
+TT     ``clk``      294.7 to 331.9          299.6 early, 356.9 late
+TT     ``ring_clk`` 357.2 to 379.9          356.3 early, 422.0 late
+FF     ``clk``      246.8 to 275.9          246.7 early, 292.8 late
+FF     ``ring_clk`` 298.0 to 320.0          296.5 early, 349.8 late
+====== ============ ======================= ====================================
+
+The insertion grows by about 25 ps (SS) over the 0 to 119 ps range of input transition that the view's tables cover.
+
+Port budgets and the timing of the views
+----------------------------------------
+
+The port budgets are those of the specification (``doc/constraints.rst``), with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
+They count from the reference arrival above, so a chip that times the block with its Liberty view adds the late arrival to each maximum input delay and the early arrival to each minimum input delay, and subtracts them from the output delays.
+The kit's cell derates must be applied to the view's cell as to every other cell, because the view's clock-to-output arcs are not derated.
+Without them the outputs read 52 to 75 ps more setup slack and 26 to 39 ps more hold slack at SS than the layout.
+
+The worst slacks that the Liberty views give in ``func`` mode with these budgets are below (``build/handoff/mte_top/checks/view_func_<corner>.txt``).
+
+==================================================== ======== ========= ======= ========= ======= ========= =======
+Ports                                                Budget   Setup SS  Hold SS Setup TT  Hold TT Setup FF  Hold FF
+==================================================== ======== ========= ======= ========= ======= ========= =======
+``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   49.1      55.8    206.9     34.5    291.5     22.8
+``replay_ready``                                     400 out  355.6     107.5   415.3     73.6    448.1     52.9
+``trig_hit``, ``trig_fail``                          500 out  231.3     152.9   301.9     106.4   342.6     80.0
+``ring_req_*`` inputs                                4500 in  4803.9    48.5    4997.2    27.3    5104.7    15.1
+``ring_req_ready``, ``ring_rsp_*``                   4500 out 5130.2    120.0   5230.2    82.9    5287.8    61.7
+``scan_in``, even bits (``clk``)                     400 in   73.0      105.8   205.7     72.9    279.0     52.4
+``scan_out``, even bits                              400 out  151.7     270.3   258.1     197.0   318.1     156.2
+``scan_in``, odd bits (``ring_clk``)                 4500 in  4791.0    59.5    4976.0    33.1    5079.7    19.8
+``scan_out``, odd bits                               4500 out 4900.3    163.1   5049.6    113.9   5133.3    86.2
+==================================================== ======== ========= ======= ========= ======= ========= =======
+
+Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
+The resets have no port delay.
+They are bounded by ``set_max_delay 1000 -ignore_clock_latency`` to their synchronizers, which a Liberty view cannot express, so the chip times them with the netlist or keeps its own bound.
+
+The read-back check compares these slacks port by port with those of the top's acceptance timing on its full layout.
+The view may read at most 5 ps more slack than the layout and at most 15 ps less.
+The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
+The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
+The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
+On the current views the differences are -10.1 to +2.4 ps at SS, -6.7 to +2.9 ps at FF and -6.9 to +2.8 ps at TT, and the largest are hold slacks of ``ring_req_addr`` inputs, where the view is the more pessimistic.
+In ``shift`` mode ``scan_in[16]`` is timed by the view but not by the layout's own session, whose timer passes no edge through a clock gate with its test enable held high, so it is listed and not compared.
+
+Power and supply drop
+---------------------
+
+The block has one supply, ``VDD`` and ``VSS``, 0.70 V at TT.
+Power is that of the workload run of sign-off (``test=workload``, TT, ``build/signoff/<level>/report.json``), and each partition counts with its own run.
+
+===================================== ============ =================================================
+Item                                  Value        Source
+===================================== ============ =================================================
+power of the top, ``VDD``             468.7 mW     ``build/signoff/mte_top/report.json``, ``power_mw``
+of which the eight partitions         461.0 mW     8 x 57.62 mW, ``build/signoff/mte_channel/report.json``
+of which the SRAMs in one partition   53.3 mW      ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
+of which the top's own cells          7.7 mW       the difference
+current into ``VDD``, out of ``VSS``  670 mA       468.7 mW at 0.70 V
+===================================== ============ =================================================
+
+The SRAM power is an assumed figure for each macro, so the totals are estimates.
+
+Bumps stand on a 40 µm pitch for each rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at (40 + 40i, 40 + 40j) µm, each with a 16 µm pad wholly inside the L.
+That gives 135 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 714 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
+The floorplan stage writes them to ``build/mte_top/floorplan/bumps.toml``, ``flow/power_sources.py`` copies them into ``[power] sources`` of ``signoff/mte_top.toml``, and sign-off feeds the static drop analysis there.
+
+The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 2.0% in the top.
+
+====================== ====== ================= =================
+Level                  Share  ``VDD``           ``VSS``
+====================== ====== ================= =================
+``mte_channel``        0.5%   0.35% (2.48 mV)   0.34% (2.40 mV)
+``mte_top``            2.0%   0.71% (4.94 mV)   1.04% (7.30 mV)
+====================== ====== ================= =================
+
+The partition's drop is from its own supply pins, and the top's from the bumps as the only sources (``ir`` check of each ``report.json``).
+The chip's package and bump resistance come on top.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized inside, so the chip may drive them from any clock.
+
+============== ============ =================================== ====================================
+Reset          Clock        Minimum low time                    Takes effect
+============== ============ =================================== ====================================
+``core_rst_n`` ``clk``      3 cycles of ``clk``                 4 cycles of ``clk`` after the pin
+``ring_rst_n`` ``ring_clk`` 3 cycles of ``ring_clk``            4 cycles of ``ring_clk`` after the pin
+============== ============ =================================== ====================================
+
 After a core reset the replay ports stay closed for the 64-cycle count sweep.
-
-Budgets
--------
-
-The port budgets of the top are the locked ones: 0.4 ns input and output delay on the replay link, 0.5 ns output delay on ``trig_hit`` and ``trig_fail``, and 4.5 ns on the ring host port, all against the mean clock arrival at the block's registers, with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
-The source of a replay link must keep an offered transfer stable until it is taken, because the block reads the last pair of a record before it accepts it.
+A transfer or host request taken in the four cycles after a reset pin falls may be lost, so a source stops before it pulls the reset.
 
 Scan
 ----
 
-The block has 18 scan chains with ``scan_en`` shared: chains ``2k`` and ``2k+1`` run through channel ``k`` on ``clk`` and ``ring_clk``, and chains 16 and 17 through the top's own logic.
-Shift runs at 10 ns on both clocks.
+The block has 18 chains with one ``scan_en``, which is active high.
+Shift runs at 10 ns on both clocks, 100 MHz, and the scan ports take 4000 ps in and out in ``shift`` mode.
+Each flop is an ``SDFH`` with only a QN output, so data inverts at every flop.
+The lengths are those of the scan trace of the final netlists (``build/checks/s5/mte_top/scan/chains.log``, ``make scan-mte_top``).
+
+============================ ============ ========= ===========================================
+Chain                        Clock        Flops     From ``scan_in`` to ``scan_out``
+============================ ============ ========= ===========================================
+``2k``, channel ``k``        ``clk``      4,591     inverted
+``2k+1``, channel ``k``      ``ring_clk`` 257       inverted
+16, the top's logic          ``clk``      2,617     inverted
+17, the top's logic          ``ring_clk`` 182       not inverted
+============================ ============ ========= ===========================================
+
+The longest chain takes 4,591 shift cycles, 45.9 µs at 10 ns.
+
+Acceptance reports
+------------------
+
+``timing.txt`` of each level times both modes at SS, FF and TT on the final layout with the router's extraction (``final.spef``) and the derates and limits of ``doc/constraints.rst``.
+Setup is judged at SS, hold at FF and TT, and transition, capacitance and fanout at every corner.
+It lists the worst path of each clock group and of each port group of the constraints, and ends in one ``PASS`` or ``FAIL`` line with the counts.
+Neither the libraries nor the constraints set a fanout limit, so the fanout check finds nothing to judge.
+
+=============== ===================== ============== ============= ============================
+Level           Setup at SS (func)    Hold at FF     Hold at TT    Clock nets above the leaves
+=============== ===================== ============== ============= ============================
+``mte_channel`` +59.0 ps              +12.2 ps       +19.6 ps      37, on M5 and M6
+``mte_top``     +49.5 ps              +15.4 ps       +23.7 ps      118, on M6 and M7
+=============== ===================== ============== ============= ============================
+
+These are the figures of the current ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt``, and sign-off's own timing of the same layouts reads +66.4 and +56.1 ps of setup (``runs/channel-second-signoff.rst``, ``runs/top-second-signoff.rst``).
+
+Not checked
+-----------
+
+* The acceptance reports, the views and the hand-off SPEF all use the router's extraction, so no independent extraction checks them.
+* The views are checked at the top's ports only; paths inside the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
+* The read-back checks read the LEF pins and Liberty arcs by name, and do not compare the abstract's pin shapes or obstructions with the GDS.
+* The Liberty views hold no power figures, and the power above is that of one workload run at TT.
+* The SRAMs have no layout and typical views alone, as stated above.
