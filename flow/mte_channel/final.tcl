@@ -1,85 +1,8 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_ROOT)/flow/mte_channel/targets.tcl
+source $::env(FLOW_ROOT)/flow/wires.tcl
 
-# wire segments of a net as {layer microns}
-proc wire_segments {net} {
-  set segments {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $segments
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last {}
-  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set layer [[$decoder getLayer] getName]
-      set last {}
-    } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set layer [[$decoder getLayer] getName]
-    } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last]} {
-        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-        lappend segments [list $layer [expr {$length / double($::dbu)}]]
-      }
-      set last $point
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $segments
-}
-
-# clock nets above the leaf buffers reach only buffers and clock gates, and must
-# run on M5 and M6; below M5 they may only drop to their pins, so a segment
-# there longer than 5 um stops the stage
-set trunks 0
-set upper 0.0
-set lower 0.0
-set stray {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk ring_clk}} {
-    continue
-  }
-  set sinks 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      incr buffers
-    } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr buffers
-    } else {
-      incr sinks
-    }
-  }
-  if {$sinks || !$buffers} {
-    continue
-  }
-  incr trunks
-  foreach segment [wire_segments $net] {
-    lassign $segment layer length
-    if {$layer in {M5 M6}} {
-      set upper [expr {$upper + $length}]
-    } else {
-      set lower [expr {$lower + $length}]
-      if {$length > 5.0} {
-        lappend stray [format "%s %s %.2f um" [$net getName] $layer $length]
-      }
-    }
-  }
-}
-puts [format "clock trunks: %d nets, %.0f um on M5 and M6, %.1f um of pin stubs below" $trunks $upper $lower]
-foreach line $stray {
-  puts "clock trunk off M5 and M6: $line"
-}
-if {[llength $stray]} {
-  error "[llength $stray] clock trunk segments run below M5 for over 5 um"
-}
+# clock trunks on their layers, leaving them only for pin stubs of up to 5 um
+check_trunk_layers $target(clock_layers) 5
 
 # fill every row, with the fillers of both flavours, since rows of SLVT cells
 # take SLVT fill; the router's checker then runs again over the filled rows
