@@ -1,15 +1,4 @@
-# markers in a report of the router's checker
-proc drc_markers {file} {
-  set count 0
-  set report [open $file]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $report
-  return $count
-}
+source $root/flow/routing.tcl
 
 # timing on the extracted wires before the repair
 extract_parasitics -ext_model_file $extraction_rules
@@ -55,7 +44,7 @@ if {[llength $bare]} {
 # the repaired wiring must be clean
 check_antennas -report_file $out/antenna.rpt
 drt::check_drc -output_file $out/eco_drc.rpt
-set violations [drc_markers $out/eco_drc.rpt]
+set violations [markers $out/eco_drc.rpt]
 puts "eco: $violations routing violations"
 if {$violations} {
   error "the repaired layout has $violations routing violations, see $out/eco_drc.rpt"

@@ -1,23 +1,9 @@
 source $::env(FLOW_ROOT)/flow/mte_channel/targets.tcl
+source $::env(FLOW_ROOT)/flow/routing.tcl
 
 # clock trunks held to their layers, by a command of the router's own
 set trunk_layers [join $target(clock_layers) -]
 source $::env(FLOW_ROOT)/tools/route_trunks.tcl
-
-# markers in a report of the router
-proc markers {file} {
-  set count 0
-  if {[file exists $file]} {
-    set report [open $file]
-    foreach line [split [read $report] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $report
-  }
-  return $count
-}
 
 # global route; the rounds run on until no gcell edge is over its adjusted
 # capacity, which leaves the congestion report empty
@@ -59,17 +45,4 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # detailed route, no signal above M6
-file delete $out/route_drc.rpt
-detailed_route \
-  -output_drc $out/route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
-  -verbose 1
-check_antennas -report_file $out/antenna.rpt
-
-# the router must leave no violation
-set violations [markers $out/route_drc.rpt]
-puts "route: $violations violations left"
-if {$violations} {
-  error "detailed route left $violations violations, see $out/route_drc.rpt"
-}
+detailed_route_checked $out -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/mte_top/targets.tcl
+source $::env(FLOW_ROOT)/flow/routing.tcl
 
 # clock trunks held to their layers, by a command of the router's own
 set trunk_layers [join $target(clock_layers) -]
@@ -34,25 +35,4 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # detailed route up to M7; M8 and M9 carry the supplies alone
-detailed_route \
-  -output_drc $out/route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -verbose 1
-check_antennas -report_file $out/antenna.rpt
-
-# the router must leave no violation
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set report [open $out/route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "route: $violations violations left"
-if {$violations} {
-  error "detailed route left $violations violations, see $out/route_drc.rpt"
-}
+detailed_route_checked $out -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
