@@ -1,3 +1,5 @@
+source $::env(FLOW_ROOT)/flow/clock_tree.tcl
+
 set block [ord::get_db_block]
 
 # the regions have placed the hub and the stages; lifted now, since the legalizer
@@ -190,33 +192,8 @@ foreach clock {clk ring_clk} {
 report_worst_slack -max
 report_worst_slack -min
 
-# every switching input meets a buffer before its logic, which repair keeps by dont_touch
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en} || $net eq "NULL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
-      -buffer_name input -net_name input]
-    set_dont_touch $buffer
-    puts "input buffer: [$bterm getName]"
-  }
-}
-
-# logic that repair rebuilds could take an input's net as its own leaf, so the
-# nets between the ports and their buffers are kept as they are
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk ring_clk scan_en} && [$bterm getNet] ne "NULL"} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-  }
-}
+# input buffers
+buffer_inputs BUFx4f_ASAP7_75t_L
 
 # slews of the data nets that the tree's cells pushed aside
 repair_design
@@ -229,14 +206,4 @@ detailed_placement
 check_placement
 
 # results
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_clock_skew -digits 1
-report_checks -path_delay max -format end -group_path_count 10
-report_checks -path_delay min -format end -group_path_count 10
-report_checks -path_delay max -path_group clk -fields {slew capacitance fanout} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_tree_results
