@@ -45,6 +45,11 @@ scan_netlists = $(strip $(call own_netlist,$(1)) $(if $(filter mte_top,$(1)),$(c
 
 include tools/tools.mk
 
+# flow libraries that the layout stages source, so that a change reruns them
+$(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/clock_tree.tcl
+$(foreach block,$(BLOCKS),$(STAMPS)/$(block).route $(STAMPS)/$(block).eco): flow/routing.tcl
+$(foreach block,$(BLOCKS),$(STAMPS)/$(block).final): flow/wires.tcl
+
 # targets by block and stage
 define block_targets
 .PHONY: synth-$(1) early-$(1) $(foreach stage,$(LAYOUT_STAGES),$(stage)-$(1))
