@@ -1,15 +1,20 @@
-# markers in a report of the router
-proc markers {file} {
+# markers in a report of the router; a report that the router writes on every
+# run must exist, and the congestion report, written only for overflow, may not
+proc markers {file {required 1}} {
   set count 0
-  if {[file exists $file]} {
-    set report [open $file]
-    foreach line [split [read $report] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
+  if {![file exists $file]} {
+    if {$required} {
+      error "no report $file"
     }
-    close $report
+    return 0
   }
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $report
   return $count
 }
 

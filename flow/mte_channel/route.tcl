@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.15
 file delete $out/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
-set overflow [markers $out/congestion.rpt]
+set overflow [markers $out/congestion.rpt 0]
 puts "route: $overflow gcell edges over capacity"
 if {$overflow} {
   error "global route left $overflow gcell edges over capacity, see $out/congestion.rpt"

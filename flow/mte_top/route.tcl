@@ -5,7 +5,8 @@ source $::env(FLOW_ROOT)/flow/routing.tcl
 set trunk_layers [join $target(clock_layers) -]
 source $::env(FLOW_ROOT)/tools/route_trunks.tcl
 
-# global route; without -allow_congestion any overflow left stops the stage
+# global route; the router stops the stage only where an edge is short of real
+# tracks, and a few edges may stay over the adjusted capacity, inside the reserve
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
