@@ -51,13 +51,13 @@ foreach inst [$design getInsts] {
     }
 }
 
-# placed cells against the locked limit, which is twice the estimate; taps,
+# placed cells against the limit, which is twice the estimate; taps,
 # fill and decap carry no logic and are left out, as in the estimate
 set limits [open $root/signoff/$block.limits.toml]
 regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> cells_limit
 close $limits
 set estimate [expr {$cells_limit / 2}]
-verdict [expr {$logic <= $cells_limit}] [format "placed cells %d, locked limit %d" $logic $cells_limit]
+verdict [expr {$logic <= $cells_limit}] [format "placed cells %d, limit %d" $logic $cells_limit]
 puts [format "NOTE  placed cells %d are %.0f%% of the estimate %d, beside %d taps" $logic [expr {100.0 * $logic / $estimate}] $estimate $taps]
 
 # threshold mix of the logic cells
