@@ -319,3 +319,7 @@ The RTL ties the scan outputs low; they carry the chains only in the netlist.
 ``mte_channel`` has the sizing parameter ``LANES``.
 The design is built and verified with ``LANES = 4``, the value chosen from the trial synthesis.
 Other values are refused at elaboration.
+
+With ``LANES = 4`` the design is larger than the first estimate of 26,000 placed instances a partition, 12,000 at the top and about 220,000 in all.
+The planned size is therefore 29,000 placed cells a partition and 20,000 at the top, about 250,000 in all, without taps and fill.
+The clean-checkout run of commit 1d5f74a placed 28,746 cells in each partition and 19,753 at the top, 249,721 in all (``runs/clean-signoff.rst``).
