@@ -87,7 +87,9 @@ clock_tree_synthesis \
 # 140 um across them; one of 138 um behind a BUFx24 read 58.8 ps of clock slew
 # at SS, and one of 100 um behind a BUFx12f 57.7 ps, against the 60 ps limit.
 # The wire's own resistance sets that slew, so a stronger driver gains little:
-# a piece over 95 um gets a repeater at the corner of its route, in a channel
+# a piece of ring_clk over 95 um gets a repeater at the corner of its route, in
+# a channel. On clk, repeaters on five branches spread the top's registers from
+# 12 to 47 ps and cost 35 ps of setup, so clk keeps the tree as built
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -135,7 +137,12 @@ foreach net [$block getNets] {
 foreach piece $long_pieces {
   lassign $piece net driver far_load distance
   set note ""
-  if {$distance > 95.0} {
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set clocks [lmap clock [get_property $driver_pin clocks] { get_full_name $clock }]
+  if {$clocks eq ""} {
+    error "long clock piece [$net getName] carries no clock"
+  }
+  if {$distance > 95.0 && $clocks eq "ring_clk"} {
     lassign [pin_location $driver] driver_x driver_y
     lassign [pin_location $far_load] load_x load_y
     set corner [list $driver_x $load_y]
