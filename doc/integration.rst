@@ -3,8 +3,7 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the current results under ``build/`` and name the file or run that made them.
-They are refreshed from the release run, whose excerpts are committed under ``runs/``.
+Figures are from the clean-checkout run of commit 1d5f74a (``runs/clean-signoff.rst``), and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -70,11 +69,11 @@ replay link, channels 0 and 1                   notch, south M5    x = 354.912 t
 replay link, channel 2                          notch, south M5    x = 445.104 to 453.960            24
 replay link, channel 3                          notch, south M5    x = 617.760 to 626.616            24
 replay link, channels 4, 5, 7, 6 (upwards)      notch, west  M4    y = 279.504 to 320.616            96
-``core_rst_n``, ``ring_rst_n``, ``ring_clk``    south        M5    x = 307.548, 327.900, 362.076     3
+``core_rst_n``, ``ring_rst_n``, ``ring_clk``    south        M5    x = 307.932, 328.284, 362.460     3
 ``trig_hit``, ``trig_fail``                     south        M5    x = 313.680 to 316.776            9
-``ring_req_*``, ``ring_rsp_*``                  south        M5    x = 328.272 to 361.320            87
+``ring_req_*``, ``ring_rsp_*``                  south        M5    x = 328.656 to 361.704            87
 ``scan_en``, ``scan_in``, ``scan_out``          south        M5    x = 305.232 to 409.320            37
-``VDD``, ``VSS``                                top          M9    120 straps each                   2
+``VDD``, ``VSS``                                top          M9    119 straps each                   2
 =============================================== ============ ===== ================================= =====
 
 A replay link is 24 pins in the order valid, first, last, ready, data.
@@ -89,15 +88,15 @@ The table gives the clock insertion delay from each clock pin of the top to its 
 ====== ============ ======================= ====================================
 Corner Clock        Insertion in view (ps)  Arrival at the reference (ps)
 ====== ============ ======================= ====================================
-SS     ``clk``      379.2 to 429.9          392.0 early, 469.4 late
-SS     ``ring_clk`` 457.1 to 488.4          458.5 early, 545.1 late
-TT     ``clk``      294.7 to 331.9          299.6 early, 356.9 late
-TT     ``ring_clk`` 357.2 to 379.9          356.3 early, 422.0 late
-FF     ``clk``      246.8 to 275.9          246.7 early, 292.8 late
-FF     ``ring_clk`` 298.0 to 320.0          296.5 early, 349.8 late
+SS     ``clk``      443.1 to 515.3          455.9 early, 545.8 late
+SS     ``ring_clk`` 471.6 to 526.8          493.9 early, 588.2 late
+TT     ``clk``      338.0 to 397.5          349.1 early, 416.6 late
+TT     ``ring_clk`` 366.1 to 410.0          380.5 early, 451.7 late
+FF     ``clk``      278.6 to 330.2          288.3 early, 342.7 late
+FF     ``ring_clk`` 305.2 to 343.4          315.3 early, 372.6 late
 ====== ============ ======================= ====================================
 
-The insertion grows by about 25 ps (SS) over the 0 to 119 ps range of input transition that the view's tables cover.
+The insertion grows by about 26 ps (SS) over the 0 to 119 ps range of input transition that the view's tables cover.
 
 Port budgets and the timing of the views
 ----------------------------------------
@@ -106,21 +105,22 @@ The port budgets are those of the specification (``doc/constraints.rst``), with 
 They count from the reference arrival above, so a chip that times the block with its Liberty view adds the late arrival to each maximum input delay and the early arrival to each minimum input delay, and subtracts them from the output delays.
 The kit's cell derates must be applied to the view's cell as to every other cell, because the view's clock-to-output arcs are not derated.
 Without them the outputs read 52 to 75 ps more setup slack and 26 to 39 ps more hold slack at SS than the layout.
+These two ranges were measured on the views before the clean-checkout run, which did not repeat that comparison.
 
 The worst slacks that the Liberty views give in ``func`` mode with these budgets are below (``build/handoff/mte_top/checks/view_func_<corner>.txt``).
 
 ==================================================== ======== ========= ======= ========= ======= ========= =======
 Ports                                                Budget   Setup SS  Hold SS Setup TT  Hold TT Setup FF  Hold FF
 ==================================================== ======== ========= ======= ========= ======= ========= =======
-``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   49.1      55.8    206.9     34.5    291.5     22.8
-``replay_ready``                                     400 out  355.6     107.5   415.3     73.6    448.1     52.9
-``trig_hit``, ``trig_fail``                          500 out  231.3     152.9   301.9     106.4   342.6     80.0
-``ring_req_*`` inputs                                4500 in  4803.9    48.5    4997.2    27.3    5104.7    15.1
-``ring_req_ready``, ``ring_rsp_*``                   4500 out 5130.2    120.0   5230.2    82.9    5287.8    61.7
-``scan_in``, even bits (``clk``)                     400 in   73.0      105.8   205.7     72.9    279.0     52.4
-``scan_out``, even bits                              400 out  151.7     270.3   258.1     197.0   318.1     156.2
-``scan_in``, odd bits (``ring_clk``)                 4500 in  4791.0    59.5    4976.0    33.1    5079.7    19.8
-``scan_out``, odd bits                               4500 out 4900.3    163.1   5049.6    113.9   5133.3    86.2
+``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   14.4      43.7    179.0     30.2    266.2     20.5
+``replay_ready``                                     400 out  376.2     94.2    432.9     64.9    465.1     48.2
+``trig_hit``, ``trig_fail``                          500 out  248.9     113.6   315.7     78.2    353.9     57.9
+``ring_req_*`` inputs                                4500 in  4775.5    38.4    4982.3    18.0    5095.0    10.4
+``ring_req_ready``, ``ring_rsp_*``                   4500 out 5118.6    117.2   5222.0    80.4    5278.8    59.2
+``scan_in``, even bits (``clk``)                     400 in   119.5     113.5   231.1     73.9    291.6     51.3
+``scan_out``, even bits                              400 out  173.4     191.8   283.3     141.5   341.9     113.9
+``scan_in``, odd bits (``ring_clk``)                 4500 in  4834.0    60.5    5005.1    32.9    5101.3    19.8
+``scan_out``, odd bits                               4500 out 4891.0    261.2   5049.4    187.9   5140.7    144.6
 ==================================================== ======== ========= ======= ========= ======= ========= =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
@@ -132,26 +132,35 @@ The view may read at most 5 ps more slack than the layout and at most 15 ps less
 The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
 The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
-On the current views the differences are -10.1 to +2.4 ps at SS, -6.7 to +2.9 ps at FF and -6.9 to +2.8 ps at TT, and the largest are hold slacks of ``ring_req_addr`` inputs, where the view is the more pessimistic.
-In ``shift`` mode ``scan_in[16]`` is timed by the view but not by the layout's own session, whose timer passes no edge through a clock gate with its test enable held high, so it is listed and not compared.
+In the clean-checkout run the check fails at one port, ``replay_valid[7]``, in four of its six sessions, and ``make handoff`` fails with it.
+The view gives the port 27.1 ps less setup slack than the layout at SS (56.7 against 83.8 ps in ``func``) and 17.3 ps less at TT, in both modes, which is outside the 15 ps bound.
+At FF the difference is 12.0 ps and within it.
+The view is on the pessimistic side, and the cause has not been found.
+The worst path from the pin ends at ``g_link[7].u_replay_in.skid_data[1]`` with 355 to 358 ps of data delay from the pin, 434 to 438 ps of early clock insertion and 22.4 ps of setup time, a margin of -56 to -58 ps from the clock pin.
+The acceptance timing finds this path, and so does a timing session of the router set up as the view's is, without driving cells and with ``scan_en`` free.
+The view's setup arc for the pin is -29.6 ps for rising and -37.3 ps for falling data at zero transitions, 19 to 27 ps above the margin of any path that either session reports, so the difference arises where the view is made and not in the layout.
+Every other port agrees within 12 ps, -11.1 to +1.8 ps at SS, -9.2 to +1.9 ps at TT and -7.2 to +2.1 ps at FF.
+The largest of these are the setup slacks of ``ring_req_valid`` and ``replay_valid[5]``, where the view is again the more pessimistic.
+In ``shift`` mode the layout's own session now times ``scan_in[16]`` as well, so all 648 slacks are compared in every session.
 
 Power and supply drop
 ---------------------
 
 The block has one supply, ``VDD`` and ``VSS``, 0.70 V at TT.
-Power is that of the workload run of sign-off (``test=workload``, TT, ``build/signoff/<level>/report.json``), and each partition counts with its own run.
+Power is that of the workload run of the recording sign-off of each level (``test=workload``, TT, ``build/signoff/<level>/report.json``), and each partition counts with its own run.
 
 ===================================== ============ =================================================
 Item                                  Value        Source
 ===================================== ============ =================================================
-power of the top, ``VDD``             468.7 mW     ``build/signoff/mte_top/report.json``, ``power_mw``
-of which the eight partitions         461.0 mW     8 x 57.62 mW, ``build/signoff/mte_channel/report.json``
+power of the top, ``VDD``             open         ``build/signoff/mte_top/report.json``, ``power_mw``
+of which the eight partitions         460.9 mW     8 x 57.62 mW, ``build/signoff/mte_channel/report.json``
 of which the SRAMs in one partition   53.3 mW      ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
-of which the top's own cells          7.7 mW       the difference
-current into ``VDD``, out of ``VSS``  670 mA       468.7 mW at 0.70 V
+of which the top's own cells          open         the difference
+current into ``VDD``, out of ``VSS``  open         power of the top at 0.70 V
 ===================================== ============ =================================================
 
 The SRAM power is an assumed figure for each macro, so the totals are estimates.
+The top's recording sign-off in this run had not written its report when these notes were refreshed, so the top's power, current and drop are left open.
 
 Bumps stand on a 40 µm pitch for each rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at (40 + 40i, 40 + 40j) µm, each with a 16 µm pad wholly inside the L.
 That gives 135 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 714 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
@@ -163,7 +172,7 @@ The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 
 Level                  Share  ``VDD``           ``VSS``
 ====================== ====== ================= =================
 ``mte_channel``        0.5%   0.35% (2.48 mV)   0.34% (2.40 mV)
-``mte_top``            2.0%   0.71% (4.94 mV)   1.04% (7.30 mV)
+``mte_top``            2.0%   open              open
 ====================== ====== ================= =================
 
 The partition's drop is from its own supply pins, and the top's from the bumps as the only sources (``ir`` check of each ``report.json``).
@@ -190,7 +199,7 @@ Scan
 The block has 18 chains with one ``scan_en``, which is active high.
 Shift runs at 10 ns on both clocks, 100 MHz, and the scan ports take 4000 ps in and out in ``shift`` mode.
 Each flop is an ``SDFH`` with only a QN output, so data inverts at every flop.
-The lengths are those of the scan trace of the final netlists (``build/checks/s5/mte_top/scan/chains.log``, ``make scan-mte_top``).
+The lengths are those of the scan trace of the final netlists (``build/mte_top/scan/chains.log``, ``make scan-mte_top``).
 
 ============================ ============ ========= ===========================================
 Chain                        Clock        Flops     From ``scan_in`` to ``scan_out``
@@ -214,17 +223,21 @@ Neither the libraries nor the constraints set a fanout limit, so the fanout chec
 =============== ===================== ============== ============= ============================
 Level           Setup at SS (func)    Hold at FF     Hold at TT    Clock nets above the leaves
 =============== ===================== ============== ============= ============================
-``mte_channel`` +59.0 ps              +12.2 ps       +19.6 ps      37, on M5 and M6
-``mte_top``     +49.5 ps              +15.4 ps       +23.7 ps      118, on M6 and M7
+``mte_channel`` +59.4 ps              +9.1 ps        +15.9 ps      37, on M5 and M6
+``mte_top``     +14.7 ps              +10.3 ps       +16.1 ps      129, on M6 and M7
 =============== ===================== ============== ============= ============================
 
-These are the figures of the current ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt``, and sign-off's own timing of the same layouts reads +66.4 and +56.1 ps of setup (``runs/channel-second-signoff.rst``, ``runs/top-second-signoff.rst``).
+These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the clean-checkout run, where hold is the worse of the two modes.
+The top's worst setup path is ``replay_valid[3]`` into ``g_link[3].u_replay_in.skid_data[0]``.
+Sign-off's own timing of the partition's layout reads +67.5 ps of setup (``setup_slack_ns`` of ``build/signoff/mte_channel/report.json``), and the top's figure is open with its sign-off report.
 
 Not checked
 -----------
 
+* The read-back check of the top's views fails at ``replay_valid[7]`` setup at SS and TT, with the view on the pessimistic side, and its cause has not been found.
 * The acceptance reports, the views and the hand-off SPEF all use the router's extraction, so no independent extraction checks them.
 * The views are checked at the top's ports only; paths inside the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
 * The read-back checks read the LEF pins and Liberty arcs by name, and do not compare the abstract's pin shapes or obstructions with the GDS.
 * The Liberty views hold no power figures, and the power above is that of one workload run at TT.
 * The SRAMs have no layout and typical views alone, as stated above.
+* The top's sign-off figures of this run (power, drop and setup slack) are open, because its report was not written in time.
