@@ -322,4 +322,4 @@ Other values are refused at elaboration.
 
 With ``LANES = 4`` the design is larger than the first estimate of 26,000 placed instances a partition, 12,000 at the top and about 220,000 in all.
 The planned size is therefore 29,000 placed cells a partition and 20,000 at the top, about 250,000 in all, without taps and fill.
-The clean-checkout run of commit 1d5f74a placed 28,746 cells in each partition and 19,753 at the top, 249,721 in all (``runs/clean-signoff.rst``).
+The clean-checkout run of commit b511e1a placed 28,746 cells in each partition and 19,202 at the top, 249,170 in all (``runs/clean-signoff.rst``).
