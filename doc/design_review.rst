@@ -55,17 +55,17 @@ Bench runs are named as in ``designs/*.json`` (``channel`` for ``mte_channel_tb`
      - The channel between the two west-leg rows carried 364 bus wires, 417 with the ring returning along it, 87 to 99% of the planned horizontal tracks.
      - medium
      - Buses may use M6 in the channels and M7 over the partitions, the ring runs as a serpentine, and every cut is kept under 70% of its tracks.
-     - The cut table in ``doc/floorplan_top.rst`` and the top's global-route overflow (not yet run).
+     - The cut table in ``doc/floorplan_top.rst``, and the top's routing in the clean-checkout run of b511e1a (``runs/clean-signoff.rst``): global route ends with no edge short of real tracks (3 gcell edges over their adjusted capacity), detailed routing leaves no violation, and sign-off's routing check passes.
    * - R9
      - The partition had no margin above 53% utilization: with 16 to 24% growth to routing it reached 56 to 58% on a 146 x 130 um core.
      - medium
      - The core is sized from 1.2 times the synthesized cell area.
-     - The floorplan check in CI, and the utilization of each routed partition (not yet routed).
+     - The floorplan check in CI, and the routed partition of the clean-checkout run of b511e1a: 51.6% utilization on the 156.384 x 133.920 um core, from 24,314 synthesized to 28,746 placed cells (``runs/clean-signoff.rst``).
    * - R10
      - An IR-drop split of 0.8% and 1.7% left the top too little: the SRAMs alone load a partition at about 1.05 W/mm2, about 1.1% of drop at the top with single-point bumps.
      - medium
      - 0.5% inside a partition and 2.0% at the top, each bump given as several source points over its pad.
-     - The sign-off ``ir`` check at both levels (not yet run).
+     - The sign-off ``ir`` check at both levels in the clean-checkout run of b511e1a: 0.35% in the partition and 1.04% at the top from its bumps (``runs/clean-signoff.rst``).
    * - S1
      - With four stages ahead of the rasterizer, the admission rule counted the two to three unrasterized groups at four words each and refused every third pair of in-word traffic, so a window took about 96 cycles.
      - high

@@ -95,7 +95,7 @@ proc end_kind {end} {
     set pin [[$end getMTerm] getName]
     if {[$master isBlock]} {
         regsub {\[[0-9]+\]$} $pin {} pin
-        return "memory [$master getName] $pin"
+        return "macro [$master getName] $pin"
     }
     if {[string match SDFH* [$master getName]]} {
         return [expr {$pin eq "SI" ? "register scan input SI" : "register data input $pin"}]

@@ -129,5 +129,49 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``hold-buffers-and-clock-slew.rst``
+     - 1d5f74a
+     - mte_top
+     - own checks, clean checkout
+     - +15 flat
+     - 0
+     - +9.1 flat
+     - 1 edge over adjusted capacity
+     - 0
+     - 19,753 and 8 partitions
+     - 180,917
+   * - ``clean-signoff.rst``
+     - b511e1a
+     - mte_channel
+     - sign-off, PASS, clean checkout
+     - +68
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 31,718
+     - 10,812
+   * - ``clean-signoff.rst``
+     - b511e1a
+     - mte_top
+     - sign-off, PASS, clean checkout
+     - +94
+     - 0
+     - +9.6
+     - 3 edges over adjusted capacity
+     - 0
+     - 19,202 and 8 partitions
+     - 180,872
+   * - ``clean-signoff.rst``
+     - b511e1a
+     - both
+     - own checks, clean checkout
+     - +59 flat
+     - 0
+     - +10.1 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures under ``pictures/`` are the final layouts of both levels of the second sign-off, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of b511e1a, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
