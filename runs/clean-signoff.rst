@@ -91,7 +91,7 @@ targets, top                19,202 cells, SLVT 3.6%, channels 11.880 to 12.000 u
 flat timing, SS             setup +59.4 ps, hold +27.2 ps (shift +845.4 ps, +28.3 ps)             pass
 flat timing, FF             setup +290.8 ps, hold +10.1 ps, both modes                            pass
 equivalence, final netlist  the partition's routed netlist proved equal to its RTL                pass
-hold buffers                1,279 in the partition (101.8 µm²), 2,643 at the top (216.6 µm²)     reported
+hold buffers                1,279 in the partition (101.8 µm²), 2,643 at the top (216.6 µm²)      reported
 =========================== ===================================================================== ========
 
 At the top, the tree stage inserted 1,175 hold buffers and the route stage 1,467, mostly on register data inputs (1,955) and scan inputs (655), and the eco stage one.
