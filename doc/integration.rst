@@ -3,7 +3,7 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the clean-checkout run of commit 1d5f74a (``runs/clean-signoff.rst``), and each names the file under that run's ``build/`` that gives it.
+Figures are from the clean-checkout run of commit b511e1a (``runs/clean-signoff.rst``), and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -88,12 +88,12 @@ The table gives the clock insertion delay from each clock pin of the top to its 
 ====== ============ ======================= ====================================
 Corner Clock        Insertion in view (ps)  Arrival at the reference (ps)
 ====== ============ ======================= ====================================
-SS     ``clk``      443.1 to 515.3          455.9 early, 545.8 late
-SS     ``ring_clk`` 471.6 to 526.8          493.9 early, 588.2 late
-TT     ``clk``      338.0 to 397.5          349.1 early, 416.6 late
-TT     ``ring_clk`` 366.1 to 410.0          380.5 early, 451.7 late
-FF     ``clk``      278.6 to 330.2          288.3 early, 342.7 late
-FF     ``ring_clk`` 305.2 to 343.4          315.3 early, 372.6 late
+SS     ``clk``      431.2 to 473.6          431.1 early, 515.5 late
+SS     ``ring_clk`` 469.9 to 528.9          496.0 early, 590.6 late
+TT     ``clk``      328.2 to 362.6          330.0 early, 393.4 late
+TT     ``ring_clk`` 364.2 to 409.6          382.3 early, 453.9 late
+FF     ``clk``      270.2 to 302.7          273.1 early, 322.9 late
+FF     ``ring_clk`` 303.4 to 343.2          317.1 early, 374.5 late
 ====== ============ ======================= ====================================
 
 The insertion grows by about 26 ps (SS) over the 0 to 119 ps range of input transition that the view's tables cover.
@@ -112,15 +112,15 @@ The worst slacks that the Liberty views give in ``func`` mode with these budgets
 ==================================================== ======== ========= ======= ========= ======= ========= =======
 Ports                                                Budget   Setup SS  Hold SS Setup TT  Hold TT Setup FF  Hold FF
 ==================================================== ======== ========= ======= ========= ======= ========= =======
-``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   14.4      43.7    179.0     30.2    266.2     20.5
-``replay_ready``                                     400 out  376.2     94.2    432.9     64.9    465.1     48.2
-``trig_hit``, ``trig_fail``                          500 out  248.9     113.6   315.7     78.2    353.9     57.9
-``ring_req_*`` inputs                                4500 in  4775.5    38.4    4982.3    18.0    5095.0    10.4
-``ring_req_ready``, ``ring_rsp_*``                   4500 out 5118.6    117.2   5222.0    80.4    5278.8    59.2
-``scan_in``, even bits (``clk``)                     400 in   119.5     113.5   231.1     73.9    291.6     51.3
-``scan_out``, even bits                              400 out  173.4     191.8   283.3     141.5   341.9     113.9
-``scan_in``, odd bits (``ring_clk``)                 4500 in  4834.0    60.5    5005.1    32.9    5101.3    19.8
-``scan_out``, odd bits                               4500 out 4891.0    261.2   5049.4    187.9   5140.7    144.6
+``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   84.8      48.3    218.3     31.0    290.9     19.8
+``replay_ready``                                     400 out  341.3     91.2    409.6     63.2    447.4     46.0
+``trig_hit``, ``trig_fail``                          500 out  232.8     114.3   304.8     79.5    345.2     58.1
+``ring_req_*`` inputs                                4500 in  4805.1    41.8    5000.4    23.2    5109.6    12.0
+``ring_req_ready``, ``ring_rsp_*``                   4500 out 5123.5    115.5   5225.7    79.5    5282.0    58.2
+``scan_in``, even bits (``clk``)                     400 in   124.8     43.1    234.5     23.2    295.9     14.3
+``scan_out``, even bits                              400 out  190.4     219.8   287.0     162.1   339.6     130.8
+``scan_in``, odd bits (``ring_clk``)                 4500 in  4833.2    68.0    5005.9    39.0    5103.1    24.8
+``scan_out``, odd bits                               4500 out 4869.7    252.3   5032.0    182.5   5125.3    141.6
 ==================================================== ======== ========= ======= ========= ======= ========= =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
@@ -132,16 +132,14 @@ The view may read at most 5 ps more slack than the layout and at most 15 ps less
 The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
 The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
-In the clean-checkout run the check fails at one port, ``replay_valid[7]``, in four of its six sessions, and ``make handoff`` fails with it.
-The view gives the port 27.1 ps less setup slack than the layout at SS (56.7 against 83.8 ps in ``func``) and 17.3 ps less at TT, in both modes, which is outside the 15 ps bound.
-At FF the difference is 12.0 ps and within it.
+In the clean-checkout run the check fails at one port, ``replay_valid[1]``, in two of its six sessions (both modes at SS), and ``make handoff`` fails with it.
+The view gives the port 19.3 ps less setup slack than the layout at SS (84.8 against 104.1 ps in ``func``, the same in ``shift``), which is outside the 15 ps bound.
+At TT the difference is 11.9 ps and at FF 9.2 ps, both within it.
 The view is on the pessimistic side, and the cause has not been found.
-The worst path from the pin ends at ``g_link[7].u_replay_in.skid_data[1]`` with 355 to 358 ps of data delay from the pin, 434 to 438 ps of early clock insertion and 22.4 ps of setup time, a margin of -56 to -58 ps from the clock pin.
-The acceptance timing finds this path, and so does a timing session of the router set up as the view's is, without driving cells and with ``scan_en`` free.
-The view's setup arc for the pin is -29.6 ps for rising and -37.3 ps for falling data at zero transitions, 19 to 27 ps above the margin of any path that either session reports, so the difference arises where the view is made and not in the layout.
-Every other port agrees within 12 ps, -11.1 to +1.8 ps at SS, -9.2 to +1.9 ps at TT and -7.2 to +2.1 ps at FF.
-The largest of these are the setup slacks of ``ring_req_valid`` and ``replay_valid[5]``, where the view is again the more pessimistic.
-In ``shift`` mode the layout's own session now times ``scan_in[16]`` as well, so all 648 slacks are compared in every session.
+``replay_valid[7]``, which failed in the same way on the layout of commit 1d5f74a, now agrees within 0.4 ps of setup and 5.2 ps of hold.
+Every other port agrees within 12 ps, -11.1 to +1.9 ps at SS, -10.1 to +2.0 ps at TT and -6.9 to +2.1 ps at FF.
+The largest of these are the setup slacks of ``ring_req_valid`` and ``scan_out[13]``, where the view is again the more pessimistic.
+In ``shift`` mode the layout's own session also times ``scan_in[16]``, so all 648 slacks are compared in every session.
 
 Power and supply drop
 ---------------------
@@ -152,15 +150,14 @@ Power is that of the workload run of the recording sign-off of each level (``tes
 ===================================== ============ =================================================
 Item                                  Value        Source
 ===================================== ============ =================================================
-power of the top, ``VDD``             open         ``build/signoff/mte_top/report.json``, ``power_mw``
+power of the top, ``VDD``             468.8 mW     ``build/signoff/mte_top/report.json``, ``power_mw``
 of which the eight partitions         460.9 mW     8 x 57.62 mW, ``build/signoff/mte_channel/report.json``
 of which the SRAMs in one partition   53.3 mW      ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
-of which the top's own cells          open         the difference
-current into ``VDD``, out of ``VSS``  open         power of the top at 0.70 V
+of which the top's own cells          7.8 mW       the difference
+current into ``VDD``, out of ``VSS``  670 mA       power of the top at 0.70 V
 ===================================== ============ =================================================
 
 The SRAM power is an assumed figure for each macro, so the totals are estimates.
-The top's recording sign-off in this run had not written its report when these notes were refreshed, so the top's power, current and drop are left open.
 
 Bumps stand on a 40 µm pitch for each rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at (40 + 40i, 40 + 40j) µm, each with a 16 µm pad wholly inside the L.
 That gives 135 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 714 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
@@ -172,7 +169,7 @@ The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 
 Level                  Share  ``VDD``           ``VSS``
 ====================== ====== ================= =================
 ``mte_channel``        0.5%   0.35% (2.48 mV)   0.34% (2.40 mV)
-``mte_top``            2.0%   open              open
+``mte_top``            2.0%   0.71% (4.94 mV)   1.04% (7.30 mV)
 ====================== ====== ================= =================
 
 The partition's drop is from its own supply pins, and the top's from the bumps as the only sources (``ir`` check of each ``report.json``).
@@ -224,20 +221,19 @@ Neither the libraries nor the constraints set a fanout limit, so the fanout chec
 Level           Setup at SS (func)    Hold at FF     Hold at TT    Clock nets above the leaves
 =============== ===================== ============== ============= ============================
 ``mte_channel`` +59.4 ps              +9.1 ps        +15.9 ps      37, on M5 and M6
-``mte_top``     +14.7 ps              +10.3 ps       +16.1 ps      129, on M6 and M7
+``mte_top``     +87.0 ps              +11.8 ps       +17.6 ps      124, on M6 and M7
 =============== ===================== ============== ============= ============================
 
 These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the clean-checkout run, where hold is the worse of the two modes.
-The top's worst setup path is ``replay_valid[3]`` into ``g_link[3].u_replay_in.skid_data[0]``.
-Sign-off's own timing of the partition's layout reads +67.5 ps of setup (``setup_slack_ns`` of ``build/signoff/mte_channel/report.json``), and the top's figure is open with its sign-off report.
+The top's worst setup path is ``replay_valid[3]`` into ``g_link[3].u_replay_in.skid_data[4]``.
+Sign-off's own timing reads +67.5 ps of setup on the partition's layout and +93.5 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +8.5 and +9.6 ps of hold at FF.
 
 Not checked
 -----------
 
-* The read-back check of the top's views fails at ``replay_valid[7]`` setup at SS and TT, with the view on the pessimistic side, and its cause has not been found.
+* The read-back check of the top's views fails at ``replay_valid[1]`` setup at SS, with the view on the pessimistic side, and its cause has not been found.
 * The acceptance reports, the views and the hand-off SPEF all use the router's extraction, so no independent extraction checks them.
 * The views are checked at the top's ports only; paths inside the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
 * The read-back checks read the LEF pins and Liberty arcs by name, and do not compare the abstract's pin shapes or obstructions with the GDS.
 * The Liberty views hold no power figures, and the power above is that of one workload run at TT.
 * The SRAMs have no layout and typical views alone, as stated above.
-* The top's sign-off figures of this run (power, drop and setup slack) are open, because its report was not written in time.
