@@ -73,6 +73,18 @@ mutants caught, general, control    30/30, 19/20          30/30, 19/20          
 Sign-off now gives the top's die area as its bounding rectangle, 714.852 x 450.360 µm, which is the goal's figure; the L itself covers 214,970 µm².
 The partition's hold at FF is 3.6 ps lower, since the repair no longer pads endpoints that meet its 10 ps margin; the top's setup gained from the new partition views and a tree whose ``clk`` branches stay balanced.
 
+Release runs
+------------
+
+After ``make signoff``, ``signoff run --release`` ran on each level in the same checkout, against the record that the run had just written, beside ``make handoff``::
+
+  SIGNOFF PASS mte_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mte_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The channel's took 18 minutes (20:34 to 20:52) and the top's 42 (20:52 to 21:34); both passed ``record``.
+``make handoff`` (20:50 to 20:59) built every file of ``build/handoff/`` and ended with an error, because the top's view read-back fails at ``replay_valid[1]`` at SS (``handoff/README.rst``).
+A second ``make handoff`` to show that the views rebuild equal was not run.
+
 Own checks
 ----------
 
