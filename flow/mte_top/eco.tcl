@@ -2,4 +2,29 @@
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_top_layer M7
+
+# a buffer of its own at the pin of each output port whose net also feeds the
+# logic (flow/ports.tcl), placed with every other cell held, and routed with
+# the nets whose pins changed
+source $root/flow/ports.tcl
+source $root/flow/routing.tcl
+set design [ord::get_db_block]
+global_route -start_incremental
+set held {}
+foreach inst [$design getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+isolate_output_ports $design BUFx4f_ASAP7_75t_L
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+detailed_route_checked $out -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -verbose 1
+check_isolated_outputs $design
+
 source $root/flow/eco.tcl

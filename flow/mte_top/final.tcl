@@ -1,5 +1,9 @@
 source $::env(FLOW_ROOT)/flow/mte_top/targets.tcl
 source $::env(FLOW_ROOT)/flow/wires.tcl
+source $::env(FLOW_ROOT)/flow/ports.tcl
+
+# every output port keeps its own buffer (flow/ports.tcl)
+check_isolated_outputs [ord::get_db_block]
 
 # clock trunks on their layers, leaving them only for pin stubs of up to 5 um
 check_trunk_layers $target(clock_layers) 5
