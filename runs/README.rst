@@ -173,5 +173,49 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``view-read-back.rst``
+     - c583a4f
+     - mte_top
+     - views and hand-off, working build
+     - +84 (router)
+     - 0
+     - +11.7 (router)
+     - --
+     - 0
+     - 19,205 and 8 partitions
+     - --
+   * - ``release-1.0.rst``
+     - c583a4f
+     - mte_channel
+     - sign-off and release, PASS, clean checkout
+     - +68
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 31,718
+     - 10,812
+   * - ``release-1.0.rst``
+     - c583a4f
+     - mte_top
+     - sign-off and release, PASS, clean checkout
+     - +94
+     - 0
+     - +9.6
+     - --
+     - 0
+     - 19,205 and 8 partitions
+     - 180,872
+   * - ``release-1.0.rst``
+     - c583a4f
+     - both
+     - own checks and hand-off, clean checkout
+     - +59 flat
+     - 0
+     - +10.1 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of b511e1a, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of the release commit c583a4f, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.

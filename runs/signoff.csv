@@ -17,7 +17,7 @@ mte_channel,wire_length_um,198410
 mte_top,bench_access_ring_cycles,14
 mte_top,bench_fail_latency_cycles,17
 mte_top,bench_window_cycles,64
-mte_top,cell_area_um2,2763.08
+mte_top,cell_area_um2,2763.43
 mte_top,core_area_um2,320683
 mte_top,die_area_um2,321941
 mte_top,excepted_endpoints,340
@@ -26,7 +26,7 @@ mte_top,hold_slack_ns,0.00957
 mte_top,max_delays_ns,1
 mte_top,period_ns,1
 mte_top,power_mw,468.787
-mte_top,setup_slack_ns,0.093498
+mte_top,setup_slack_ns,0.093499
 mte_top,synth_cells,9803
 mte_top,timed_endpoints,12614
 mte_top,wire_length_um,341908
