@@ -3,7 +3,7 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the clean-checkout run of commit b511e1a (``runs/clean-signoff.rst``), and each names the file under that run's ``build/`` that gives it.
+Figures are from the clean-checkout run of the release commit c583a4f (``runs/release-1.0.rst``), and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -105,18 +105,18 @@ The port budgets are those of the specification (``doc/constraints.rst``), with 
 They count from the reference arrival above, so a chip that times the block with its Liberty view adds the late arrival to each maximum input delay and the early arrival to each minimum input delay, and subtracts them from the output delays.
 The kit's cell derates must be applied to the view's cell as to every other cell, because the view's clock-to-output arcs are not derated.
 Without them the outputs read 52 to 75 ps more setup slack and 26 to 39 ps more hold slack at SS than the layout.
-These two ranges were measured on the views before the clean-checkout run, which did not repeat that comparison.
+These two ranges were measured on the views before the clean-checkout run of b511e1a, and neither that run nor the release run repeated that comparison.
 
 The worst slacks that the Liberty views give in ``func`` mode with these budgets are below (``build/handoff/mte_top/checks/view_func_<corner>.txt``).
 
 ==================================================== ======== ========= ======= ========= ======= ========= =======
 Ports                                                Budget   Setup SS  Hold SS Setup TT  Hold TT Setup FF  Hold FF
 ==================================================== ======== ========= ======= ========= ======= ========= =======
-``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   84.8      48.3    218.3     31.0    290.9     19.8
-``replay_ready``                                     400 out  341.3     91.2    409.6     63.2    447.4     46.0
+``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   86.7      48.3    218.3     31.0    290.9     19.8
+``replay_ready``                                     400 out  341.3     107.3   409.6     74.5    447.4     54.8
 ``trig_hit``, ``trig_fail``                          500 out  232.8     114.3   304.8     79.5    345.2     58.1
-``ring_req_*`` inputs                                4500 in  4805.1    41.8    5000.4    23.2    5109.6    12.0
-``ring_req_ready``, ``ring_rsp_*``                   4500 out 5123.5    115.5   5225.7    79.5    5282.0    58.2
+``ring_req_*`` inputs                                4500 in  4816.7    41.8    5010.8    23.2    5117.3    12.0
+``ring_req_ready``, ``ring_rsp_*``                   4500 out 5105.9    115.5   5212.4    79.5    5271.5    58.2
 ``scan_in``, even bits (``clk``)                     400 in   124.8     43.1    234.5     23.2    295.9     14.3
 ``scan_out``, even bits                              400 out  190.4     219.8   287.0     162.1   339.6     130.8
 ``scan_in``, odd bits (``ring_clk``)                 4500 in  4833.2    68.0    5005.9    39.0    5103.1    24.8
@@ -132,13 +132,14 @@ The view may read at most 5 ps more slack than the layout and at most 15 ps less
 The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
 The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
-In the clean-checkout run the check fails at one port, ``replay_valid[1]``, in two of its six sessions (both modes at SS), and ``make handoff`` fails with it.
-The view gives the port 19.3 ps less setup slack than the layout at SS (84.8 against 104.1 ps in ``func``, the same in ``shift``), which is outside the 15 ps bound.
-At TT the difference is 11.9 ps and at FF 9.2 ps, both within it.
-The view is on the pessimistic side, and the cause has not been found.
-``replay_valid[7]``, which failed in the same way on the layout of commit 1d5f74a, now agrees within 0.4 ps of setup and 5.2 ps of hold.
-Every other port agrees within 12 ps, -11.1 to +1.9 ps at SS, -10.1 to +2.0 ps at TT and -6.9 to +2.1 ps at FF.
-The largest of these are the setup slacks of ``ring_req_valid`` and ``scan_out[13]``, where the view is again the more pessimistic.
+The worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); other port paths were not read for it.
+
+In the release run the check passes in all six sessions, with every slack of the view within -6.9 and +2.1 ps of the layout's: -6.49 to +1.90 ps at SS, -6.69 to +1.98 ps at TT and -6.85 to +2.07 ps at FF in ``func``, and -6.49 to +1.86, -6.69 to +2.04 and -6.85 to +1.98 ps in ``shift``.
+The largest differences are the setup slacks of ``scan_out[13]``, ``[16]`` and ``[17]``, where the view is the more pessimistic.
+Before the release commit the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
+The router's model writer had added 9 to 20 ps to the setup arcs of the three inputs whose paths pass a gate that also reads an output port's net (``replay_valid[0]`` and ``[1]`` through ``replay_ready[0]`` and ``[1]``, ``ring_req_valid`` through ``ring_req_ready``).
+Since the release commit the top's eco stage gives each such output a buffer of its own at its pin, and the final stage fails if any output port shares its net with the logic (``flow/ports.tcl``, ``runs/view-read-back.rst``).
+Every output port's net now joins its driver to the port alone.
 In ``shift`` mode the layout's own session also times ``scan_in[16]``, so all 648 slacks are compared in every session.
 
 Power and supply drop
@@ -224,14 +225,14 @@ Level           Setup at SS (func)    Hold at FF     Hold at TT    Clock nets ab
 ``mte_top``     +87.0 ps              +11.8 ps       +17.6 ps      124, on M6 and M7
 =============== ===================== ============== ============= ============================
 
-These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the clean-checkout run, where hold is the worse of the two modes.
+These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the release run, where hold is the worse of the two modes.
 The top's worst setup path is ``replay_valid[3]`` into ``g_link[3].u_replay_in.skid_data[4]``.
 Sign-off's own timing reads +67.5 ps of setup on the partition's layout and +93.5 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +8.5 and +9.6 ps of hold at FF.
 
 Not checked
 -----------
 
-* The read-back check of the top's views fails at ``replay_valid[1]`` setup at SS, with the view on the pessimistic side, and its cause has not been found.
+* The partition's view is not read back against its own layout port by port; 30 of its 117 outputs also feed its logic, which in a session on placement estimates left every input arc of its view unchanged when the outputs were buffered (``runs/view-read-back.rst``).
 * The acceptance reports, the views and the hand-off SPEF all use the router's extraction, so no independent extraction checks them.
 * The views are checked at the top's ports only; paths inside the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
 * The read-back checks read the LEF pins and Liberty arcs by name, and do not compare the abstract's pin shapes or obstructions with the GDS.
