@@ -7,8 +7,8 @@ HANDOFF_CORNERS := ss ff tt
 LAYOUT_DIR = $(CURDIR)/build/$(1)/final
 VIEWS_DIR = $(CURDIR)/build/$(1)/views
 
-# the top's views may read at most this much more slack than its layout (ps),
-# or this much less, as derived in doc/integration.rst
+# the views of a level may read at most this much more slack than its layout
+# (ps), or this much less, as derived in doc/integration.rst
 VIEW_OPTIMISM := 5
 VIEW_PESSIMISM := 15
 
@@ -87,23 +87,23 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/level_$(corner).txt): $(HA
 	    openroad -exit -no_init flow/handoff_level_check.tcl > $(@:.txt=.log) 2>&1 || test -s $@
 	@tail -n 1 $(@:.txt=.log)
 
-# and the top's own abstract, Liberty view and constraints, whose port slacks
-# are held to those of the top's acceptance sessions
+# and each level's own abstract, Liberty view and constraints, whose port
+# slacks are held to those of its acceptance sessions
 define view_check_rule
-$(HANDOFF_CHECKS)/view_$(1)_$(2).txt: $(HANDOFF)/mte_top/mte_top.lef $(HANDOFF)/mte_top/mte_top_$(2).lib $(HANDOFF)/mte_top/mte_top.$(1).sdc \
-    $(HANDOFF)/mte_top/mte_top.v $(HANDOFF)/mte_top/reports/timing_$(1)_$(2).txt flow/handoff_view_check.tcl
+$(HANDOFF)/$(1)/checks/view_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1).$(2).sdc \
+    $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/reports/timing_$(2)_$(3).txt flow/handoff_view_check.tcl
 	@mkdir -p $$(@D)
-	FLOW_ROOT=$$(CURDIR) FLOW_BLOCK=mte_top FLOW_KIT=$$(KIT) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_OUT=$$(@D) \
+	FLOW_ROOT=$$(CURDIR) FLOW_BLOCK=$(1) FLOW_KIT=$$(KIT) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_OUT=$$(@D) \
 	    VIEW_OPTIMISM=$$(VIEW_OPTIMISM) VIEW_PESSIMISM=$$(VIEW_PESSIMISM) \
-	    VIEW_LEF=$(HANDOFF)/mte_top/mte_top.lef VIEW_LIB=$(HANDOFF)/mte_top/mte_top_$(2).lib VIEW_SDC=$(HANDOFF)/mte_top/mte_top.$(1).sdc \
-	    VIEW_NETLIST=$(HANDOFF)/mte_top/mte_top.v VIEW_PORTS=$(HANDOFF)/mte_top/reports/timing_$(1)_$(2).ports \
+	    VIEW_LEF=$(HANDOFF)/$(1)/$(1).lef VIEW_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib VIEW_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+	    VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_PORTS=$(HANDOFF)/$(1)/reports/timing_$(2)_$(3).ports \
 	    openroad -exit -no_init flow/handoff_view_check.tcl > $$(@:.txt=.log) 2>&1 || test -s $$@
 	@tail -n 1 $$(@:.txt=.log)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rule,$(mode),$(corner)))))
+VIEW_CHECKS := $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/checks/view_$(mode)_$(corner).txt)))
+$(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rule,$(block),$(mode),$(corner))))))
 
-HANDOFF_CHECK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/level_$(corner).txt) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/view_$(mode)_$(corner).txt))
+HANDOFF_CHECK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/level_$(corner).txt) $(VIEW_CHECKS)
 
 # short excerpts of every report, to be committed with the run that made them
 handoff-excerpts: $(foreach block,$(BLOCKS),handoff-$(block)) $(HANDOFF_CHECK_REPORTS)

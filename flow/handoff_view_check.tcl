@@ -10,13 +10,14 @@ file mkdir $out
 set ::env(FLOW_CORNERS) $corner
 source $root/flow/$block/setup.tcl
 
-# the view alone, with the kit's cells for the port drivers
+# the view alone, with the kit's libraries for the port drivers and for the
+# derates that the constraints set on the SRAMs, but no view of another level
 read_lef $tech_lef
 foreach file $cell_lefs {
     read_lef $file
 }
 read_lef $::env(VIEW_LEF)
-foreach file [lsearch -all -inline -not -glob $libraries($corner) *mte_channel*] {
+foreach file [lsearch -all -inline -glob $libraries($corner) $kit/*] {
     read_liberty $file
 }
 read_liberty $::env(VIEW_LIB)
