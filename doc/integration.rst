@@ -24,8 +24,8 @@ File, under ``build/handoff/<level>/``      Contents and how it is made
 ``<level>.{func,shift}.sdc``                constraints of each mode as the SS acceptance session resolved them (``write_sdc``)
 ``timing.txt``                              acceptance timing of both modes at SS, FF and TT (``flow/report_timing.tcl``, ``flow/handoff_reports.py``)
 ``clock_layers.txt``                        clock nets above the leaf buffers with their length on each layer (``flow/report_clock_layers.tcl``)
-``checks/level_<corner>.txt``               the partition's abstract and Liberty view read with the top's netlist (``flow/handoff_level_check.tcl``)
-``checks/view_<mode>_<corner>.txt``         the top's own abstract, Liberty view and constraints read back (``flow/handoff_view_check.tcl``)
+``checks/level_<corner>.txt``               the partition's abstract and Liberty view read with the top's netlist, at the top only (``flow/handoff_level_check.tcl``)
+``checks/view_<mode>_<corner>.txt``         the level's own abstract, Liberty view and constraints read back (``flow/handoff_view_check.tcl``)
 =========================================== ============================================================================
 
 ``make handoff-excerpts`` cuts the summary and the worst lines of every report into ``build/handoff/excerpts/``, and only these excerpts are committed.
@@ -142,6 +142,12 @@ Since the release commit the top's eco stage gives each such output a buffer of 
 Every output port's net now joins its driver to the port alone.
 In ``shift`` mode the layout's own session also times ``scan_in[16]``, so all 648 slacks are compared in every session.
 
+The partition's views are read back in the same way and within the same bounds, so both levels are now checked (``build/handoff/mte_channel/checks/view_<mode>_<corner>.txt``).
+In the partition view read-back run (``runs/partition-view-read-back.rst``), on layouts and views byte-identical to those of the release run, the partition passes in all six sessions with 394 slacks compared in each: -8.32 to +1.78 ps at SS, -6.60 to +0.83 ps at TT and -6.06 to +1.82 ps at FF in ``func``, and -8.32 to +1.87, -6.60 to +0.83 and -6.08 to +1.78 ps in ``shift``.
+The largest differences are the setup slacks of ``ring_in_addr[4]``, ``[5]`` and ``[11]`` at SS, where the view is the more pessimistic.
+The partition's 30 ``hit_mask`` outputs whose nets also feed its logic read within 2 ps of the layout, and no input shows an excess like the top's before its output buffers.
+The top's reports in that run are byte-identical to those of the release run.
+
 Power and supply drop
 ---------------------
 
@@ -232,9 +238,9 @@ Sign-off's own timing reads +67.5 ps of setup on the partition's layout and +93.
 Not checked
 -----------
 
-* The partition's view is not read back against its own layout port by port; 30 of its 117 outputs also feed its logic, which in a session on placement estimates left every input arc of its view unchanged when the outputs were buffered (``runs/view-read-back.rst``).
+* The bounds of the read-back were derived from the top's clock tree, and the clock reconvergence credit of the partition's port paths was not read.
 * The acceptance reports, the views and the hand-off SPEF all use the router's extraction, so no independent extraction checks them.
-* The views are checked at the top's ports only; paths inside the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
+* Each level's views are checked at its own ports only, and the top's paths through the partitions are timed by flat timing (``make flat-timing``), at SS and FF only.
 * The read-back checks read the LEF pins and Liberty arcs by name, and do not compare the abstract's pin shapes or obstructions with the GDS.
 * The Liberty views hold no power figures, and the power above is that of one workload run at TT.
 * The SRAMs have no layout and typical views alone, as stated above.

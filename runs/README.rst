@@ -217,5 +217,16 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``partition-view-read-back.rst``
+     - 39df3ce
+     - mte_channel
+     - hand-off view read-back, PASS, working build
+     - +59 (acceptance)
+     - 0
+     - +9.1 (acceptance, FF)
+     - --
+     - --
+     - --
+     - --
 
 The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of the release commit c583a4f, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
