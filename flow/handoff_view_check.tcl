@@ -108,12 +108,15 @@ puts $report "ports without a Liberty timing arc: [llength $no_arc] [lrange $no_
 set ports_in [open $::env(VIEW_PORTS)]
 set reference {}
 set layout_slack {}
+set unparsed {}
 foreach line [split [read $ports_in] "\n"] {
     if {[regexp {^reference (\S+) \S+ (\S+) (\S+)$} $line -> clock early late]} {
         dict set reference $clock min $early
         dict set reference $clock max $late
     } elseif {[regexp {^port (\S+) (\S+) (\S+) (\S+)} $line -> name direction setup hold]} {
         dict set layout_slack $name [list $setup $hold]
+    } elseif {[string trim $line] ne ""} {
+        lappend unparsed $line
     }
 }
 close $ports_in
@@ -161,8 +164,19 @@ set missing {}
 set lowest 0.0
 set highest 0.0
 set lines {}
+# the layout's report leaves out only the clock ports
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set unreported {}
 foreach {name direction} $ports {
     if {![dict exists $layout_slack $name]} {
+        if {$name ni $clock_ports} {
+            lappend unreported $name
+        }
         continue
     }
     if {![dict exists $delayed $name]} {
@@ -213,13 +227,16 @@ foreach item [lrange [concat $over $missing] 0 19] {
 # while the view was written with the enable free; sign-off times them
 puts $report "timed in the view and not in the layout: [llength $untimed] $untimed"
 
-set faults [expr {[llength $no_pin] + [llength $no_arc] + [llength $over] + [llength $missing]}]
+puts $report "lines of the layout's port report not read: [llength $unparsed] [lrange $unparsed 0 4]"
+puts $report "ports not in the layout's port report, clocks aside: [llength $unreported] [lrange $unreported 0 9]"
+
+set faults [expr {[llength $no_pin] + [llength $no_arc] + [llength $over] + [llength $missing] + [llength $unparsed] + [llength $unreported]}]
 if {$compared == 0} {
     incr faults
 }
 set verdict [expr {$faults == 0 ? "PASS" : "FAIL"}]
-set summary [format "%s %d ports, %d without LEF pin, %d without Liberty arc, %d slacks compared, view minus layout %+.2f to %+.2f ps, %d outside %+g to %+g ps, %d untimed in the view, %d untimed in the layout" \
-    $verdict [expr {[llength $ports] / 2}] [llength $no_pin] [llength $no_arc] $compared $lowest $highest [llength $over] -$pessimism $optimism [llength $missing] [llength $untimed]]
+set summary [format "%s %d ports, %d without LEF pin, %d without Liberty arc, %d slacks compared, view minus layout %+.2f to %+.2f ps, %d outside %+g to %+g ps, %d untimed in the view, %d untimed in the layout, %d report lines not read, %d ports not reported" \
+    $verdict [expr {[llength $ports] / 2}] [llength $no_pin] [llength $no_arc] $compared $lowest $highest [llength $over] -$pessimism $optimism [llength $missing] [llength $untimed] [llength $unparsed] [llength $unreported]]
 puts $report $summary
 close $report
 puts "view check: $block $mode $corner $summary"

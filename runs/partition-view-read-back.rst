@@ -76,12 +76,20 @@ In the second copy the FF view stood in for the SS view::
 
   FAIL 200 ports, 0 without LEF pin, 0 without Liberty arc, 394 slacks compared, view minus layout -148.82 to +255.24 ps, 359 outside -15 to +5 ps, 0 untimed in the view, 0 untimed in the layout
 
+Unread lines and missing ports
+------------------------------
+
+In the run above, lines of the layout's port report that matched neither of its two forms were skipped without a count, and a port missing from the report was left out without a note, as the clock ports are on purpose; every other port of the partition was compared.
+The script now counts both, and either fails the check: a line that it cannot read, and a port of the netlist that the report leaves out, the clock ports of the view's constraints aside.
+Each verdict line ends with the two counts.
+On the top's hand-off files of the release run of c583a4f, ``func`` at SS, the good report gave ``PASS ... 648 slacks compared ... 0 report lines not read, 0 ports not reported``, and a copy of the report with the line of ``replay_data[5]`` removed and a truncated line added gave::
+
+  FAIL 329 ports, 0 without LEF pin, 0 without Liberty arc, 646 slacks compared, view minus layout -6.49 to +1.90 ps, 0 outside -15 to +5 ps, 0 untimed in the view, 0 untimed in the layout, 1 report lines not read, 1 ports not reported
+
 Not checked
 -----------
 
 - The view is compared with the router's own timing on the same extraction, so a fault that both share is not found.
 - The bounds were derived from the top's clock tree, and the clock reconvergence credit that the partition's port paths take in the layout was not read.
-- Lines of the ports file that match neither of its two forms are skipped without a count, and a port missing from the file is left out of the comparison without a note, as the clock ports are on purpose.
-  In this run every other port of the partition was compared.
 - This run was not made in a clean checkout, and sign-off was not run.
   Its excerpts are not committed, and ``handoff/`` keeps those of the release run.
