@@ -218,7 +218,7 @@ The record of each run is the file named in the first column.
      - --
      - --
    * - ``partition-view-read-back.rst``
-     - 39df3ce
+     - 7c2cae0
      - mte_channel
      - hand-off view read-back, PASS, working build
      - +59 (acceptance)

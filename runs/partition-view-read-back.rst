@@ -1,7 +1,7 @@
 The partition's view read-back
 ==============================
 
-Commit 39df3ce makes ``make handoff`` read the partition's abstract, Liberty views and hand-off constraints back against the port slacks of its own acceptance sessions, as it already did for the top.
+Commit 7c2cae0 makes ``make handoff`` read the partition's abstract, Liberty views and hand-off constraints back against the port slacks of its own acceptance sessions, as it already did for the top.
 Before it, the partition's views were read only with the top's netlist, for their pins and arcs (``checks/level_<corner>.txt``).
 Both levels use the same script, ``flow/handoff_view_check.tcl``, and the same bounds, which allow the view at most 5 ps more slack than the layout and at most 15 ps less (``doc/integration.rst``).
 
@@ -17,7 +17,7 @@ The partition's ``setup.tcl``, netlist and hand-off constraints needed no change
 The run
 -------
 
-``make -o build/kit/kit.sha256 -j4 handoff`` ran with the flow files of commit 39df3ce in a working build.
+``make -o build/kit/kit.sha256 -j4 handoff`` ran with the flow files of commit 7c2cae0 in a working build.
 Its final layouts and views are byte-identical to those of the release run of c583a4f (``release-1.0.rst``), as ``cmp`` showed for ``final.def``, ``.v``, ``.spef``, ``.odb`` and ``.gds`` of both levels and for their LEF, Liberty and SPEF views.
 The kit was taken as built, and no stage or view was rebuilt.
 The hand-off passed every report in 2 min 21 s, and the top's check reports were byte-identical to those of the release run.
