@@ -107,6 +107,10 @@ dict for {memory pins} $memories {
     $memory [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# the scan chains again, leaf by leaf (flow/scan_order.tcl)
+source $::env(FLOW_ROOT)/flow/mte_channel/targets.tcl
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
+
 # tree figures
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
