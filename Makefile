@@ -49,7 +49,7 @@ include tools/tools.mk
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/clock_tree.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).route $(STAMPS)/$(block).eco): flow/routing.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).final): flow/wires.tcl
-$(STAMPS)/mte_top.eco $(STAMPS)/mte_top.final: flow/ports.tcl
+$(STAMPS)/mte_top.cts $(STAMPS)/mte_top.eco $(STAMPS)/mte_top.final: flow/ports.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/scan_order.tcl
 $(foreach block,$(BLOCKS),$(eval $(foreach stage,cts route final,$(STAMPS)/$(block).$(stage)): flow/$(block)/targets.tcl))
 

@@ -86,3 +86,160 @@ proc isolate_output_ports {design master_name} {
   }
   return $nets
 }
+
+# hold delay for the inputs, on each input's own net, or past the setup paths
+# that it carries
+#
+# An input's hold is judged from the port reference's early clock to each
+# capturing register's late clock, and no common clock path is credited
+# against a port, so the derates of the whole tree (about 70 ps at SS on the
+# top's 480 ps) fall on every input path. Repair pads each endpoint where it
+# stands: a replay bit took a chain before each of its two registers, and
+# the skid buffer's enable, which the valid bit drives, took chains in
+# several places, each sized for the shortest branch below it.
+# Here the ends that an input reaches through up to eight cells, and whose
+# worst hold path starts at that input, take their delay where setup has
+# more room: those whose setup slack is no larger than that of the input's
+# own net (behind the first buffer or inverter that the port meets) share
+# one chain on that net, and the others take one at their own pin. Nets go
+# first, then the ends that they leave short. Each step adds the kit's delay
+# cell where more than big_gap is missing, and a buffer otherwise: HB4xp67,
+# which the repairs may not use (its drive is weak), gives 34 ps at FF and
+# 62 at SS, as much as three BUFx2, for 1.4 times the area. cells pairs each
+# with its delay at SS with some wire, which setup slack must keep above the
+# floor. The cells are named hold_port and kept from then on, and
+# the hold-buffer report counts them with the repair's own.
+proc pad_cell {cells big_gap margin hold} {
+  return [expr {$margin - $hold > $big_gap ? [lindex $cells 0] : [lindex $cells 2]}]
+}
+
+proc pad_cost {cells cell} {
+  return [lindex $cells [expr {[lsearch -exact $cells $cell] + 1}]]
+}
+
+proc pad_loads {design net_name} {
+  set loads {}
+  foreach iterm [[$design findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+# the register and macro pins that a net reaches through combinational cells
+proc pad_endpoints {net depth} {
+  set found {}
+  set work [list [list $net 0]]
+  set seen {}
+  while {[llength $work]} {
+    lassign [lindex $work 0] at level
+    set work [lrange $work 1 end]
+    foreach iterm [$at getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        dict set found "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      } elseif {$level < $depth && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend work [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  return [lmap name [dict keys $found] { get_pins $name }]
+}
+
+# the ends under the margin whose worst hold path starts at the port
+proc pad_ends_of {port ends margin} {
+  set owned {}
+  foreach end $ends {
+    if {[get_property $end slack_min] >= $margin} {
+      continue
+    }
+    set path_end [lindex [find_timing_paths -to $end -path_delay min -group_path_count 1] 0]
+    if {$path_end ne "" && [get_full_name [lindex [[$path_end path] pins] end]] eq $port} {
+      lappend owned $end
+    }
+  }
+  return $owned
+}
+
+proc pad_worst_hold {ends} {
+  set worst 1e30
+  foreach end $ends {
+    set worst [expr {min($worst, [get_property $end slack_min])}]
+  }
+  return $worst
+}
+
+proc pad_input_hold {design cells big_gap margin net_floor end_floor} {
+  set added {}
+  set on_nets 0
+  set at_ends 0
+  set inputs {}
+  foreach bterm [$design getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set first [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$first getMaster] getName]]} {
+        continue
+      }
+      set output [$first getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend inputs [list [$bterm getName] [$output getNet] [get_pins [$first getName]/[[$output getMTerm] getName]]]
+      }
+    }
+  }
+
+  # the input's own net, for the ends whose setup slack is no larger
+  set owned {}
+  foreach input $inputs {
+    lassign $input port net pin
+    set net_name [$net getName]
+    set ends [pad_ends_of $port [pad_endpoints $net 8] $margin]
+    dict set owned $port $ends
+    set net_setup [get_property $pin slack_max]
+    set shared [lmap end $ends { expr {[get_property $end slack_max] <= $net_setup ? $end : [continue]} }]
+    set hold [pad_worst_hold $shared]
+    while {[llength $shared] && $hold < $margin} {
+      set cell [pad_cell $cells $big_gap $margin $hold]
+      if {[get_property $pin slack_max] - [pad_cost $cells $cell] < $net_floor} {
+        break
+      }
+      lappend added [insert_buffer -buffer_cell $cell -load_pins [pad_loads $design $net_name] -buffer_name hold_port -net_name hold_port]
+      incr on_nets
+      set before $hold
+      set hold [pad_worst_hold $shared]
+      if {$hold <= $before} {
+        break
+      }
+    }
+  }
+
+  # each end that is still short, at its own pin
+  dict for {port ends} $owned {
+    foreach end $ends {
+      for {set step 0} {$step < 16} {incr step} {
+        set hold [get_property $end slack_min]
+        set cell [pad_cell $cells $big_gap $margin $hold]
+        if {$hold >= $margin || [get_property $end slack_max] - [pad_cost $cells $cell] < $end_floor} {
+          break
+        }
+        lappend added [insert_buffer -buffer_cell $cell -load_pins [list $end] -buffer_name hold_port -net_name hold_port]
+        incr at_ends
+      }
+    }
+  }
+  foreach inst $added {
+    set_dont_touch $inst
+  }
+  puts "input hold delay: [llength $added] cells, $on_nets on the inputs' own nets and $at_ends before single ends"
+}

@@ -1,4 +1,5 @@
-# Hold buffers of a layout, by the kind of endpoint that they delay and by the
+# Hold buffers of a layout (the repair's holdN and the inputs' hold_portN),
+# by the kind of endpoint that they delay and by the
 # stage that inserted them, with the endpoints' hold slack at one corner.
 # Environment: FLOW_ROOT, FLOW_BLOCK, FLOW_KIT, REPORT_LAYOUT (a DEF, with its
 # SPEF beside it), REPORT_MODE, REPORT_CORNER, REPORT_FILE, and HOLD_STAGES, a
@@ -26,6 +27,10 @@ set spef [file rootname $layout].spef
 if {![file exists $spef]} {
     error "hold buffers: no parasitics beside $layout"
 }
+# the parasitics go in before the constraints, whose port reference is the
+# register at the mean clock arrival, and again after them for their loads,
+# as in the timing reports
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/$block_name.$mode.sdc
 read_spef $spef
@@ -36,7 +41,7 @@ set design [ord::get_db_block]
 set first_stage [dict create]
 foreach {stage netlist} $::env(HOLD_STAGES) {
     set file [open $netlist]
-    foreach name [regexp -all -inline {\mhold[0-9]+\M} [read $file]] {
+    foreach name [regexp -all -inline {\mhold(?:_port)?[0-9]+\M} [read $file]] {
         if {![dict exists $first_stage $name]} {
             dict set first_stage $name $stage
         }
@@ -45,7 +50,7 @@ foreach {stage netlist} $::env(HOLD_STAGES) {
 }
 
 proc is_hold_buffer {inst} {
-    return [regexp {^hold[0-9]+$} [$inst getName]]
+    return [regexp {^hold(_port)?[0-9]+$} [$inst getName]]
 }
 
 # the timing endpoints that a hold buffer delays: its chain of hold buffers is

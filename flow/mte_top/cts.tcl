@@ -87,9 +87,12 @@ clock_tree_synthesis \
 # 140 um across them; one of 138 um behind a BUFx24 read 58.8 ps of clock slew
 # at SS, and one of 100 um behind a BUFx12f 57.7 ps, against the 60 ps limit.
 # The wire's own resistance sets that slew, so a stronger driver gains little:
-# a piece of ring_clk over 95 um gets a repeater at the corner of its route, in
-# a channel. On clk, repeaters on five branches spread the top's registers from
-# 12 to 47 ps and cost 35 ps of setup, so clk keeps the tree as built
+# each load of ring_clk over 85 um from its driver gets a repeater at the corner
+# of its route, in a channel; with one repeater a net, for its farthest load
+# over 95 um, a second load 98 um away read 55.6 to 63.9 ps once routed. On
+# clk, repeaters on five branches spread the top's registers from 12 to 47 ps
+# and cost 35 ps of setup, so clk keeps the tree as built, and its pieces over
+# 95 um are only listed
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -117,21 +120,15 @@ foreach net [$block getNets] {
     continue
   }
   lassign [pin_location $driver] driver_x driver_y
-  set farthest 0.0
-  set far_load ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [pin_location $iterm] x y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    if {$distance > $farthest} {
-      set farthest $distance
-      set far_load $iterm
+    if {$distance > 85.0} {
+      lappend long_pieces [list $net $driver $iterm $distance]
     }
-  }
-  if {$farthest > 95.0} {
-    lappend long_pieces [list $net $driver $far_load $farthest]
   }
 }
 foreach piece $long_pieces {
@@ -142,7 +139,10 @@ foreach piece $long_pieces {
   if {$clocks eq ""} {
     error "long clock piece [$net getName] carries no clock"
   }
-  if {$distance > 95.0 && $clocks eq "ring_clk"} {
+  if {$distance <= 95.0 && $clocks ne "ring_clk"} {
+    continue
+  }
+  if {$clocks eq "ring_clk"} {
     lassign [pin_location $driver] driver_x driver_y
     lassign [pin_location $far_load] load_x load_y
     set corner [list $driver_x $load_y]
@@ -158,6 +158,10 @@ foreach piece $long_pieces {
   puts [format "long clock piece: %s, %.1f um to %s%s" [$net getName] $distance [[$far_load getInst] getName] $note]
 }
 detailed_placement
+
+# the scan chains again, leaf by leaf (flow/scan_order.tcl)
+source $::env(FLOW_ROOT)/flow/mte_top/targets.tcl
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
 
 # tree figures
 set_propagated_clock [all_clocks]
@@ -206,9 +210,15 @@ buffer_inputs BUFx4f_ASAP7_75t_L
 repair_design
 
 # setup, then hold at both corners; flat timing reads hold a few ps worse than the
-# partition's views, so that much is kept in hand
+# partition's views, so that much is kept in hand. The inputs' ends are
+# delayed first, on the inputs' own nets where they can share it
+# (flow/ports.tcl), then the other ends where they stand; hold repair keeps
+# 80 ps of setup wherever it adds a cell, which keeps its buffers off the
+# replay links' valid paths, whose setup is the top's least
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 6
+source $::env(FLOW_ROOT)/flow/ports.tcl
+pad_input_hold [ord::get_db_block] {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 30} 25 10 100 100
+repair_timing -hold -hold_margin 6 -setup_margin 80
 detailed_placement
 check_placement
 

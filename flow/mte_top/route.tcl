@@ -19,10 +19,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# extraction reads hold up to 10 ps worse than these estimates, and flat timing a
-# few ps worse again
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 16
+# setup is kept at 100 ps where the repair reaches it, since the valid path
+# of each replay link is also a hold path of its skid buffer, and the hold
+# delay that it needs at FF costs it about twice as much at SS; at 10 ps the
+# top's setup at SS ended 15 to 25 ps lower. Hold repair pads only the ends
+# under its margin, and keeps 80 ps of setup where it adds a cell; with the
+# default padding of ends that met it narrowly, and a margin of 16 ps, this
+# stage added 1,458 buffers on 683 ends. The eco stage repairs hold again on
+# extracted wires
+repair_timing -setup -setup_margin 100
+repair_timing -hold -hold_margin 10 -hold_missed_only -setup_margin 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
