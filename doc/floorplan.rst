@@ -11,10 +11,10 @@ Outline
 ============================ ================================================
 Item                         Value
 ============================ ================================================
-Die                          160.704 x 138.240
-Core                         (2.160, 2.160) to (158.544, 136.080)
-Core area                    20,943 µm²
-Rows                         496 rows of 2,896 sites (``asap7sc7p5t``)
+Die                          157.248 x 138.240
+Core                         (2.160, 2.160) to (155.088, 136.080)
+Core area                    20,480 µm²
+Rows                         496 rows of 2,832 sites (``asap7sc7p5t``)
 Signal layers                M2 to M6
 Supply pins                  M6 straps
 ============================ ================================================
@@ -39,7 +39,11 @@ The height is set by the macros.
 The core holds the 84.0 µm mask memories, an 8.64 µm channel above them, the 28.0 µm count memories and a 13.28 µm strip of rows along the north edge, 133.92 µm in all.
 The width then follows from the area, 149.61 µm of core, and with the margins was first rounded to the nearest step of the die width below, 153.792 µm.
 On that outline the first routed layout read 54.2%, because the cells grew by 28% from synthesis to routing, not by the fifth that the formula allows, mostly through hold buffers at the memory inputs.
-The die was therefore widened by four steps to 160.704 µm, which reads 52.1% on the routed layout of the second sign-off (``runs/channel-second-signoff.rst``) and 51.0% at placement.
+The die was therefore widened by four steps to 160.704 µm, which read 52.1% on the routed layout of the second sign-off (``runs/channel-second-signoff.rst``) and 51.6% at release 1.0.
+From release 1.1 the scan chains are stitched again in the order of the clock tree's leaves, which cut the partition's hold buffers from 1,279 to under 1,000, and the width was derived again in whole steps from the cells that remain (``runs/hold-buffers-1.1.rst``).
+On the 160.704 µm outline the routed layout then read 51.5%.
+Three steps narrower, at 155.520 µm, it would read about 53.3%, but there the global route left six gcell edges between the count memories one track over capacity.
+Two steps narrower, at 157.248 µm, it reads 52.8% on the routed layout, the closest to 53% that a routed whole step gives; there three edges over the counter columns came out one track short at the M6 adjustment of 0.15, so M6 is adjusted by 0.10 in global routing (``flow/mte_channel/route.tcl``).
 The floorplan stage prints the expected figure again for each new netlist.
 The die width is a whole number of 1.728 µm steps and the height of 8.64 µm steps, so the outline is a whole number of sites and rows, and of the M4 to M7 track pitches, for the copies that the top level mirrors.
 The core keeps 2.16 µm from the die edge on every side, the least distance that is a whole number of rows and of the M4 pitch, so the macros along the south edge start on an M4 track.
@@ -49,7 +53,7 @@ Macros
 
 The four mask memories ``fakeram_256x128`` have all their signal pins on one edge, on M4, 267 pins on 84 µm.
 They stand on the south edge as two mirrored pairs, and the pins of each pair face a shared column of bank logic.
-The inner memories of the two pairs stand back to back in the middle of the partition, so the two bank columns are of equal width (44.75 µm).
+The inner memories of the two pairs stand back to back in the middle of the partition, so the two bank columns are of equal width (43.02 µm).
 Column A serves banks 0 and 1 and column B serves banks 2 and 3, which matches the bank of column ``c`` being ``c mod 4``.
 
 The four count memories ``fakeregfile_64x64`` repeat the pattern above the spine, around the counter.
@@ -60,13 +64,13 @@ The counter columns are 19.44 µm wide, so that the rows between two halos are l
 Instance                             Cell                  Orient Lower left        Pins face
 ==================================== ===================== ====== ================= ===============
 ``g_bank[0].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (2.160, 2.160)    east, column A
-``g_bank[1].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (63.632, 2.160)   west, column A
-``g_bank[2].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (80.352, 2.160)   east, column B
-``g_bank[3].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (141.824, 2.160)  west, column B
-``u_counter.g_ram[0].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (44.192, 94.800)  east, counter A
-``u_counter.g_ram[1].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (71.992, 94.800)  west, counter A
-``u_counter.g_ram[2].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (80.352, 94.800)  east, counter B
-``u_counter.g_ram[3].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (108.152, 94.800) west, counter B
+``g_bank[1].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (61.904, 2.160)   west, column A
+``g_bank[2].u_bank.u_ram.u_macro``   ``fakeram_256x128``   MY     (78.624, 2.160)   east, column B
+``g_bank[3].u_bank.u_ram.u_macro``   ``fakeram_256x128``   R0     (138.368, 2.160)  west, column B
+``u_counter.g_ram[0].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (42.464, 94.800)  east, counter A
+``u_counter.g_ram[1].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (70.264, 94.800)  west, counter A
+``u_counter.g_ram[2].u_ram.u_macro`` ``fakeregfile_64x64`` MY     (78.624, 94.800)  east, counter B
+``u_counter.g_ram[3].u_ram.u_macro`` ``fakeregfile_64x64`` R0     (106.424, 94.800) west, counter B
 ==================================== ===================== ====== ================= ===============
 
 The floorplan script finds the memories by cell name and places them in the order of their instance names, so bank ``b`` and count memory ``k`` always take the places above.
@@ -89,12 +93,12 @@ Pins are placed by name pattern on routing tracks, 0.384 µm (eight M5 or M4 tra
 ============ ===== =============================================== ==================================
 Edge         Layer Ports                                           Place
 ============ ===== =============================================== ==================================
-north        M5    ``replay_data``, ``replay_first``,               x 69.62 to 78.46
+north        M5    ``replay_data``, ``replay_first``,               x 67.88 to 76.72
                    ``replay_last``, ``replay_ready``,
                    ``replay_valid``
-north        M5    ``core_rst_n``, ``scan_en``, ``clk``,            x 79.60 to 81.14, ``clk`` at 80.36
+north        M5    ``core_rst_n``, ``scan_en``, ``clk``,            x 77.87 to 79.41, ``clk`` at 78.64
                    ``scan_in[0]``, ``scan_out[0]``
-north        M5    ``hit_valid``, ``hit_mask``                      x 81.90 to 104.94
+north        M5    ``hit_valid``, ``hit_mask``                      x 80.17 to 103.21
 west         M4    ``ring_in_addr``, ``ring_in_data``,              y 96.97 to 116.94
                    ``ring_in_hop``, ``ring_in_kind``,
                    ``ring_in_valid``

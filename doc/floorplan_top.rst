@@ -16,14 +16,14 @@ Rows, power grid and global routes stay inside the L, so the notch needs no plac
 Corner Coordinates
 ====== ====================================
 1      (0.000, 0.000)
-2      (714.852, 0.000)
-3      (714.852, 156.060)
-4      (351.378, 156.060), the inner corner
-5      (351.378, 450.360)
+2      (701.028, 0.000)
+3      (701.028, 156.060)
+4      (344.466, 156.060), the inner corner
+5      (344.466, 450.360)
 6      (0.000, 450.360)
 ====== ====================================
 
-The outline follows from the partition's abstract, 160.704 x 138.240 µm, and from the spacings below, each a whole number of sites (0.054 µm) across or of rows (0.270 µm) up.
+The outline follows from the partition's abstract, 157.248 x 138.240 µm, and from the spacings below, each a whole number of sites (0.054 µm) across or of rows (0.270 µm) up.
 
 ============== ====== =========================================================
 Spacing        µm     Holds
@@ -35,14 +35,15 @@ Channel, y     11.880 the channels between rows (44 rows)
 Hub            36.072 the hub's logic and the ends of all hit buses (668 sites)
 ============== ====== =========================================================
 
-The south leg holds four columns of partitions with the hub between the second and the third, so it is 2 x 5.994 + 4 x 160.704 + 2 x 11.988 + 36.072 = 714.852 µm wide.
+The south leg holds four columns of partitions with the hub between the second and the third, so it is 2 x 5.994 + 4 x 157.248 + 2 x 11.988 + 36.072 = 701.028 µm wide.
 The west leg holds three rows, so the die is 2 x 5.940 + 3 x 138.240 + 2 x 11.880 = 450.360 µm tall.
-The notch starts one channel east of the second column, at x = 5.994 + 2 x 160.704 + 2 x 11.988 = 351.378, and one channel above the south leg's partitions, at y = 5.940 + 138.240 + 11.880 = 156.060.
+The notch starts one channel east of the second column, at x = 5.994 + 2 x 157.248 + 2 x 11.988 = 344.466, and one channel above the south leg's partitions, at y = 5.940 + 138.240 + 11.880 = 156.060.
 The strips along both inner edges are therefore one channel wide, and the inner corner lies over the hub.
 
 The core is the same L, inset by 0.540 µm (two rows), so that the rails of the rows along the notch lie wholly inside the die and the grid can reach them.
-The die covers 214,970 µm² and the core 213,713 µm², of which the partitions take 177,726 µm².
-The top's cells and taps add about 2,100 µm² after synthesis and 2,800 µm² after placement, so utilization over the core polygon is 84.1%, almost all of it the partitions.
+The die covers 210,779 µm² and the core 209,536 µm², of which the partitions take 173,904 µm².
+The top's cells and taps add about 2,100 µm² after synthesis, so the floorplan reads a utilization over the core polygon of 84.0%, almost all of it the partitions.
+From release 1.1 the partition is 157.248 µm wide in place of 160.704 µm (``doc/floorplan.rst``); the spacings, orientations and bump pitch are unchanged, and the figures below are those of the narrower outline unless a table names another.
 
 Partitions
 ----------
@@ -55,16 +56,16 @@ Each copy is placed on its planned corner and moved by up to 0.042 µm, so that 
 Instance        Orientation Lower left         Interface edge faces
 =============== =========== ================== ==================================
 ``u_channel_0`` MY          (6.024, 5.952)     the channel under the west leg
-``u_channel_1`` MY          (178.728, 5.952)   the channel under the west leg
-``u_channel_2`` R0          (375.504, 5.952)   the strip under the notch
-``u_channel_3`` R0          (548.160, 5.952)   the strip under the notch
+``u_channel_1`` MY          (175.272, 5.952)   the channel under the west leg
+``u_channel_2`` R0          (368.592, 5.952)   the strip under the notch
+``u_channel_3`` R0          (537.792, 5.952)   the strip under the notch
 ``u_channel_4`` R0          (6.000, 156.096)   the channel between the upper rows
-``u_channel_5`` R0          (178.704, 156.096) the channel between the upper rows
+``u_channel_5`` R0          (175.248, 156.096) the channel between the upper rows
 ``u_channel_6`` R180        (6.024, 306.216)   the channel between the upper rows
-``u_channel_7`` R180        (178.728, 306.216) the channel between the upper rows
+``u_channel_7`` R180        (175.272, 306.216) the channel between the upper rows
 =============== =========== ================== ==================================
 
-As built, the gaps between partitions are 11.868 to 12.000 µm wide, the hub 36.072 µm and the edge margins 5.904 to 6.024 µm.
+As built, the gaps between partitions are 11.880 to 12.000 µm wide, the hub 36.072 µm and the edge margins 5.904 to 6.024 µm.
 
 The orientations also serve the register ring, whose order the specification fixes (hub, 1, 0, 4, 6, 7, 5, 2, 3, hub).
 A flip only swaps a partition's two ring edges, so where the ring enters and leaves a column of three partitions on the same side, one hop must cross a partition's width.
@@ -95,10 +96,10 @@ Synthesis keeps only the registers' module names, so each region takes its regis
 ============================ ======================================== ====================================================
 Region                       Box                                      Holds
 ============================ ======================================== ====================================================
-``hub``                      (339.972, 0.540) to (374.964, 144.192)   the hub's modules and ``u_hit_out`` of every channel
+``hub``                      (333.060, 0.540) to (368.052, 144.192)   the hub's modules and ``u_hit_out`` of every channel
 ``replay_0`` to ``replay_7`` beside each partition's replay pins      ``u_replay_out`` of the channel
-``hits_east``                (315.468, 294.876) to (350.838, 305.676) ``u_hit_in`` of channels 5 and 7
-``hits_west``                (46.176, 150.144) to (126.528, 155.556)  ``u_hit_in`` of channels 4 and 6
+``hits_east``                (308.556, 294.876) to (343.926, 305.676) ``u_hit_in`` of channels 5 and 7
+``hits_west``                (45.312, 150.144) to (123.936, 155.556)  ``u_hit_in`` of channels 4 and 6
 ============================ ======================================== ====================================================
 
 A replay region is half a channel deep and reaches 10 µm past the partition's replay pins on either side, since the partition samples its replay inputs early in the cycle.
@@ -120,16 +121,16 @@ The router takes the notch for an obstruction, and 0.072 µm is its spacing to w
 ============================= ============ ===== ================================================
 Pins                          Edge         Layer Places
 ============================= ============ ===== ================================================
-``clk``                       notch, south M5    x = 352.380, one µm from the inner corner
-replay, channel 0             notch, south M5    x = 354.924 to 363.756
-replay, channel 1             notch, south M5    x = 365.676 to 374.508
-replay, channel 2             notch, south M5    x = 445.116 to 453.948, above the partition pins
-replay, channel 3             notch, south M5    x = 617.772 to 626.604, above the partition pins
+``clk``                       notch, south M5    x = 345.468, one µm from the inner corner
+replay, channel 0             notch, south M5    x = 348.012 to 356.844
+replay, channel 1             notch, south M5    x = 358.764 to 367.596
+replay, channel 2             notch, south M5    x = 436.476 to 445.308, above the partition pins
+replay, channel 3             notch, south M5    x = 605.676 to 614.508, above the partition pins
 replay, channel 4             notch, west  M4    y = 279.516 to 288.348
 replay, channel 5             notch, west  M4    y = 290.268 to 299.100
 replay, channel 7             notch, west  M4    y = 301.020 to 309.852
 replay, channel 6             notch, west  M4    y = 311.772 to 320.604
-ring, trigger, reset and scan south        M5    x = 305.244 to 409.308, under the hub
+ring, trigger, reset and scan south        M5    x = 298.332 to 402.396, under the hub
 ============================= ============ ===== ================================================
 
 Channels 0 and 1 bring their replay buses along the channel under the west leg, so their pins stand next to the inner corner, over the hub.
@@ -162,8 +163,8 @@ A partition's current therefore enters along one line through its middle, and th
 The pairs on either side feed the straps along their length, as the partition's own drop analysis assumes.
 
 Bumps stand on a 40 µm pitch for each rail, VDD at (20 + 40i, 20 + 40j) and VSS at (40 + 40i, 40 + 40j), each with a 16 µm pad that lies wholly inside the L.
-That gives 135 VDD and 115 VSS bumps.
-Each pad covers two or three M9 straps of its rail, and sign-off is given every point under the pad where such a strap crosses an M8 strap of the same rail, 714 points for VDD and 641 for VSS.
+That gives 124 VDD and 115 VSS bumps (135 and 115 on the 714.852 µm outline of release 1.0).
+Each pad covers two or three M9 straps of its rail, and sign-off is given every point under the pad where such a strap crosses an M8 strap of the same rail, 639 points for VDD and 641 for VSS.
 The floorplan stage writes them to ``bumps.toml`` in its folder, ``make power-sources`` copies them into ``[power] sources`` in ``signoff/mte_top.toml``, and ``make signoff-mte_top`` stops if the two differ.
 
 The static drop was estimated on the placed layout of the 687.204 µm outline (partitions 153.792 µm wide) in the manner of the sign-off check, with its layer resistances (0.40 Ω a square on M7 to M9), each partition drawing a given power at its supply pins and the top's cells sharing the rest.
@@ -190,11 +191,11 @@ The planned load counts 24 wires for a replay link, 61 for a hit bus, 53 for a r
 Cut Line                                                               Planned wires
 === ================================================================== ============================================
 A   channel under the west leg, at the gap between channels 0 and 1    234: buses of 0, hits of 4 and 6
-B   channel under the west leg, at channel 1's east edge (x = 339.432) 328: buses of 0 and 1, hits of 4 and 6
-C   strip under the notch, at channel 2's west edge (x = 375.504)      193: hits of 2 and 3, ring
+B   channel under the west leg, at channel 1's east edge (x = 332.520) 328: buses of 0 and 1, hits of 4 and 6
+C   strip under the notch, at channel 2's west edge (x = 368.592)      193: hits of 2 and 3, ring
 D   strip under the notch, at the gap between channels 2 and 3         123: hits of 3, ring
 E   channel between the upper rows, at the gap between the columns     119: replay of 4 and 6, ring
-F   channel between the upper rows, at its mouth (x = 339.432)         289: replay of 4 to 7, hits of 5 and 7, ring
+F   channel between the upper rows, at its mouth (x = 332.520)         289: replay of 4 to 7, hits of 5 and 7, ring
 G   strip along the notch, at channel 5's south edge (y = 156.096)     211: hits of 5 and 7, ring
 H   top of the hub (y = 144.192)                                       648: every hit bus, two ring hops
 I   gap between the upper columns, at channel 4's mid-height           122: hits of 4 and 6

@@ -582,54 +582,6 @@ sources.VDD = [
   ["M9", 340.540, 142.540],
   ["M9", 334.540, 136.540],
   ["M9", 334.540, 142.540],
-  ["M9", 346.540, 178.540],
-  ["M9", 346.540, 184.540],
-  ["M9", 340.540, 178.540],
-  ["M9", 340.540, 184.540],
-  ["M9", 334.540, 178.540],
-  ["M9", 334.540, 184.540],
-  ["M9", 346.540, 214.540],
-  ["M9", 346.540, 220.540],
-  ["M9", 346.540, 226.540],
-  ["M9", 340.540, 214.540],
-  ["M9", 340.540, 220.540],
-  ["M9", 340.540, 226.540],
-  ["M9", 334.540, 214.540],
-  ["M9", 334.540, 220.540],
-  ["M9", 334.540, 226.540],
-  ["M9", 346.540, 256.540],
-  ["M9", 346.540, 262.540],
-  ["M9", 340.540, 256.540],
-  ["M9", 340.540, 262.540],
-  ["M9", 334.540, 256.540],
-  ["M9", 334.540, 262.540],
-  ["M9", 346.540, 298.540],
-  ["M9", 346.540, 304.540],
-  ["M9", 340.540, 298.540],
-  ["M9", 340.540, 304.540],
-  ["M9", 334.540, 298.540],
-  ["M9", 334.540, 304.540],
-  ["M9", 346.540, 334.540],
-  ["M9", 346.540, 340.540],
-  ["M9", 346.540, 346.540],
-  ["M9", 340.540, 334.540],
-  ["M9", 340.540, 340.540],
-  ["M9", 340.540, 346.540],
-  ["M9", 334.540, 334.540],
-  ["M9", 334.540, 340.540],
-  ["M9", 334.540, 346.540],
-  ["M9", 346.540, 376.540],
-  ["M9", 346.540, 382.540],
-  ["M9", 340.540, 376.540],
-  ["M9", 340.540, 382.540],
-  ["M9", 334.540, 376.540],
-  ["M9", 334.540, 382.540],
-  ["M9", 346.540, 418.540],
-  ["M9", 346.540, 424.540],
-  ["M9", 340.540, 418.540],
-  ["M9", 340.540, 424.540],
-  ["M9", 334.540, 418.540],
-  ["M9", 334.540, 424.540],
   ["M9", 382.540, 16.540],
   ["M9", 382.540, 22.540],
   ["M9", 376.540, 16.540],
@@ -792,33 +744,6 @@ sources.VDD = [
   ["M9", 664.540, 142.540],
   ["M9", 658.540, 136.540],
   ["M9", 658.540, 142.540],
-  ["M9", 706.540, 16.540],
-  ["M9", 706.540, 22.540],
-  ["M9", 700.540, 16.540],
-  ["M9", 700.540, 22.540],
-  ["M9", 694.540, 16.540],
-  ["M9", 694.540, 22.540],
-  ["M9", 706.540, 58.540],
-  ["M9", 706.540, 64.540],
-  ["M9", 700.540, 58.540],
-  ["M9", 700.540, 64.540],
-  ["M9", 694.540, 58.540],
-  ["M9", 694.540, 64.540],
-  ["M9", 706.540, 94.540],
-  ["M9", 706.540, 100.540],
-  ["M9", 706.540, 106.540],
-  ["M9", 700.540, 94.540],
-  ["M9", 700.540, 100.540],
-  ["M9", 700.540, 106.540],
-  ["M9", 694.540, 94.540],
-  ["M9", 694.540, 100.540],
-  ["M9", 694.540, 106.540],
-  ["M9", 706.540, 136.540],
-  ["M9", 706.540, 142.540],
-  ["M9", 700.540, 136.540],
-  ["M9", 700.540, 142.540],
-  ["M9", 694.540, 136.540],
-  ["M9", 694.540, 142.540],
 ]
 sources.VSS = [
   ["M9", 43.540, 37.540],

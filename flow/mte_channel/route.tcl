@@ -8,9 +8,10 @@ source $::env(FLOW_ROOT)/tools/route_trunks.tcl
 # global route; the rounds run on until no gcell edge is over its adjusted
 # capacity, which leaves the congestion report empty
 # M6 also carries the clock trunks, and at 0.25 a few edges between the count
-# memories came out one track short
+# memories came out one track short; on the narrower outline of 157.248 um,
+# three came out one track short at 0.15
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.10
 file delete $out/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 set overflow [markers $out/congestion.rpt 0]
@@ -28,9 +29,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# hold repair pads only the ends under its margin; by default it also padded
-# ends that met it narrowly, 392 buffers here for 19 ends under the margin
-repair_timing -setup -setup_margin 10
+# setup is kept at 60 ps where the repair reaches it; at 10 ps the routed
+# partition read 52 to 60 ps at SS, by where the placement left its longest
+# paths. Hold repair pads only the ends under its margin; by default it also
+# padded ends that met it narrowly, 392 buffers here for 19 ends under the
+# margin
+repair_timing -setup -setup_margin 60
 repair_timing -hold -hold_margin 10 -hold_missed_only
 global_route -start_incremental
 detailed_placement

@@ -1,5 +1,5 @@
 # outline, derived in doc/floorplan.rst
-set target(die_width)   160.704
+set target(die_width)   157.248
 set target(die_height)  138.240
 set target(core_margin) 2.160
 

@@ -1,5 +1,5 @@
 # partition abstract that the outline is derived from, in doc/floorplan_top.rst
-set target(partition_size) {160.704 138.240}
+set target(partition_size) {157.248 138.240}
 
 # edge margins, channels and hub, in um on the site and row grid
 set target(margin_x)    5.994
