@@ -1,5 +1,9 @@
 # every switching input meets a buffer of the given cell before its logic;
-# repair took out the buffers that did not pay, so these are kept by dont_touch
+# repair took out the buffers that did not pay, so these are kept by
+# dont_touch. An input that met a buffer or an inverter of the netlist's own
+# was once left to it, and repair later sized such an inverter up to INVx5,
+# which put 7.6 fF on the port: the partition's view then read that input
+# 6.6 ps more setup than its layout, past the hand-off's 5 ps bound
 proc buffer_inputs {cell} {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
@@ -7,18 +11,13 @@ proc buffer_inputs {cell} {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en} || $net eq "NULL"} {
       continue
     }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
+    if {[llength [$net getITerms]] == 0} {
+      continue
     }
-    if {$bare} {
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-        -buffer_name input -net_name input]
-      set_dont_touch $buffer
-      puts "input buffer: [$bterm getName]"
-    }
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -buffer_name input -net_name input]
+    set_dont_touch $buffer
+    puts "input buffer: [$bterm getName]"
   }
 
   # logic that repair rebuilds could take an input's net as its own leaf, so the

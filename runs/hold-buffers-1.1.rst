@@ -137,5 +137,8 @@ Kept for release 1.1
 - Top, tree stage: each input's ends are delayed first, on the input's own net or at their own pin (``pad_input_hold`` in ``flow/ports.tcl``), with ``HB4xp67`` and ``BUFx2``; hold repair keeps 80 ps of setup where it adds a cell; every ring-clock load over 85 um gets a repeater.
 - Top, route stage: setup kept at 100 ps; hold repair at 10 ps, only the ends under it, keeping 80 ps of setup.
 - Partition: 157.248 µm wide, M6 adjusted by 0.10 in global routing, setup kept at 60 ps in the route stage.
+- Both levels: every switching input gets a buffer of its own (``buffer_inputs`` in ``flow/clock_tree.tcl``).
+  The runs above left an input that met a buffer or inverter of the netlist to it, and on the 157.248 µm outline repair sized such an inverter at ``replay_data[10]`` up to ``INVx5``, 7.6 fF on the port; the partition's view then read that input 6.58 ps more setup than its layout at SS, past the hand-off's 5 ps bound, and the view read-back failed.
+  With the buffers, the working build gave 958 repair hold buffers in the partition and 638 hold cells at the top (428 of them on the inputs), with +82.9 and +113.8 ps of setup at SS on the eco stages' extraction.
 
 The figures of the release, by kind and stage, are in ``release-1.1.rst``.
