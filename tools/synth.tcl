@@ -30,10 +30,13 @@ if {$block eq "mte_top"} {
     read_lef $views/mte_channel.lef
 }
 
-# flops without a scan twin, falling-edge flops, latches and weak cells
+# flops without a scan twin, falling-edge flops, latches and weak cells; and
+# the full adder, whose arc from its carry output to its sum output the
+# router's timing-model writer leaves out, so that a partition view read up
+# to 9.4 ps more setup than the layout at inputs whose paths pass one
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
-    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx* SDF*
+    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx* SDF* FAx1_*
 }
 
 # registers keep their names and polarity for the equivalence checks
