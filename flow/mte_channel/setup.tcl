@@ -38,8 +38,11 @@ set fill_cells {
     DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 }
 
-# weak cells crowd the pins, and flops without a scan twin could not be swapped
+# weak cells crowd the pins, flops without a scan twin could not be swapped,
+# and the timing-model writer leaves out the full adder's arc from its carry
+# output to its sum output (tools/synth.tcl)
 set dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx*
+    FAx1_*
 }
