@@ -86,6 +86,37 @@ On the top's hand-off files of the release run of c583a4f, ``func`` at SS, the g
 
   FAIL 329 ports, 0 without LEF pin, 0 without Liberty arc, 646 slacks compared, view minus layout -6.49 to +1.90 ps, 0 outside -15 to +5 ps, 0 untimed in the view, 0 untimed in the layout, 1 report lines not read, 1 ports not reported
 
+The narrower partition of release 1.1
+-------------------------------------
+
+On the first working builds of the 157.248 µm partition (``hold-buffers-1.1.rst``), the check failed at SS:
+
+- With the flow of commit be4ab8c, ``view_func_ss`` and ``view_shift_ss`` read ``replay_data[10]`` 6.58 ps more setup in the view than in the layout.
+  That input met an inverter of the netlist, which repair had sized up to ``INVx5``, 7.6 fF on the port.
+  From commit c074562 every switching input gets a buffer of its own (``buffer_inputs``, ``flow/clock_tree.tcl``).
+- The check then failed at ``replay_data[0]``, ``[10]``, ``[12]`` and ``[13]`` at SS and TT, up to +9.15 ps at SS (``FAIL ... view minus layout -13.76 to +9.15 ps, 4 outside``).
+
+For each replay data input, rising and falling, the router's own session of ``flow/views.tcl`` (SS, constraints without driving cells, the views' extraction) gave the worst setup path with no input delay and no input transition; less the 30 ps of uncertainty, its slack is the arc that the view should hold at its first table point.
+Of the 40 arcs, 30 agreed within 0.4 ps.
+The ten others were all lower in the view, by 1.7 to 9.4 ps, and every one of their worst paths passes a full adder (``FAx1``) from its carry output ``CON`` to its sum output ``SN``:
+
+=================== ============ ============ ========== =====
+Input               Transition   Session (ps) View (ps)  View less session
+=================== ============ ============ ========== =====
+``replay_data[12]`` rise         502.85       493.48     -9.37
+``replay_data[13]`` rise         503.14       493.78     -9.36
+``replay_data[12]`` fall         503.88       494.65     -9.23
+``replay_data[14]`` fall         497.10       487.87     -9.23
+``replay_data[10]`` rise         495.24       487.55     -7.69
+``replay_data[0]``  fall         489.36       482.00     -7.36
+=================== ============ ============ ========== =====
+
+That arc runs from one output pin of the cell to another, and the timing-model writer leaves it out, so a path through it enters the view with the adder's direct arc to ``SN`` alone.
+Setting the router to time joint inputs one by one changed none of these arcs by more than 0.2 ps.
+Synthesized with ``FAx1`` among the cells not to use, the partition met timing with the carry chains in ``MAJx2`` and ``XNOR2`` cells (24,051 cells and 9,729 µm² against 24,322 and 9,750), and on its routed layout all 40 arcs agreed within 0.5 ps.
+From commits 5d85fbe and 9e1616f synthesis and the layout's repairs leave the full adder out at both levels (``tools/synth.tcl``, ``flow/<level>/setup.tcl``).
+The release record gives the read-back of the released views.
+
 Not checked
 -----------
 
