@@ -140,5 +140,7 @@ Kept for release 1.1
 - Both levels: every switching input gets a buffer of its own (``buffer_inputs`` in ``flow/clock_tree.tcl``).
   The runs above left an input that met a buffer or inverter of the netlist to it, and on the 157.248 µm outline repair sized such an inverter at ``replay_data[10]`` up to ``INVx5``, 7.6 fF on the port; the partition's view then read that input 6.58 ps more setup than its layout at SS, past the hand-off's 5 ps bound, and the view read-back failed.
   With the buffers, the working build gave 958 repair hold buffers in the partition and 638 hold cells at the top (428 of them on the inputs), with +82.9 and +113.8 ps of setup at SS on the eco stages' extraction.
+- Both levels: synthesis and the repairs leave the full adder ``FAx1`` out, since the timing-model writer leaves out its carry-to-sum arc (``partition-view-read-back.rst``).
+  The working build then gave 936 hold buffers in the partition and 763 hold cells at the top (471 on the inputs), with +103.4 and +139.1 ps of setup at SS on the eco stages' extraction.
 
 The figures of the release, by kind and stage, are in ``release-1.1.rst``.
