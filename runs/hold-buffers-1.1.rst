@@ -143,4 +143,39 @@ Kept for release 1.1
 - Both levels: synthesis and the repairs leave the full adder ``FAx1`` out, since the timing-model writer leaves out its carry-to-sum arc (``partition-view-read-back.rst``).
   The working build then gave 936 hold buffers in the partition and 763 hold cells at the top (471 on the inputs), with +103.4 and +139.1 ps of setup at SS on the eco stages' extraction.
 
-The figures of the release, by kind and stage, are in ``release-1.1.rst``.
+Release 1.1 against release 1.0
+-------------------------------
+
+These are the counts of ``make hold-buffers-<level>`` in the clean-checkout run of release commit 8400e74 (``release-1.1.rst``), endpoint slacks at FF in ``func`` on the final extraction; the release 1.0 columns are those of the tables above.
+At the top, the tree stage's 555 data-input cells hold the 471 delay cells that ``pad_input_hold`` puts on the inputs (358 ``BUFx2`` and 113 ``HB4xp67``) and 84 of the repair's own; the counts by instance name are read from the final DEF.
+
+The top:
+
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+Endpoints delayed             1.0 cts 1.0 route 1.0 eco 1.0 all 1.1 cts 1.1 route 1.1 eco 1.1 all 1.1 worst hold at FF
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+register data inputs (``D``)  1,096   858       1       1,955   555     91        61      707     10.1 ps
+register scan inputs (``SI``) 68      587       0       655     24      23        6       53      12.1 ps
+output ports                  4       12        0       16      0       0         0       0       --
+several kinds                 7       9         0       16      3       0         0       3       28.3 ps
+partition ``core_rst_n``      0       1         0       1       0       0         0       0       --
+all                           1,175   1,467     1       2,643   582     114       67      763     --
+area, µm²                                               216.6                             62.0
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+
+The partition, one copy:
+
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+Endpoints delayed             1.0 cts 1.0 route 1.0 eco 1.0 all 1.1 cts 1.1 route 1.1 eco 1.1 all 1.1 worst hold at FF
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+SRAM inputs                   736     2         5       743     716     0         0       716     10.5 ps
+register scan inputs (``SI``) 328     21        16      365     8       2         1       11      13.1 ps
+register data inputs (``D``)  9       1         0       10      3       2         0       5       15.8 ps
+several kinds                 161     0         0       161     204     0         0       204     13.5 ps
+all                           1,234   24        21      1,279   931     4         1       936     --
+area, µm²                                               101.8                             77.5
+============================= ======= ========= ======= ======= ======= ========= ======= ======= ====================
+
+The SRAM inputs of 1.1 are 260 before mask-memory write data, 10 before mask-memory addresses, 402 before count-memory write data, 42 before count-memory addresses and 2 before other count-memory inputs.
+Over the nine levels the hold buffers fell from 12,875 (8 x 1,279 + 2,643) to 8,251 (8 x 936 + 763), and their area from 1,031.0 to 682.0 µm².
+The top's count is 29% of 1.0's, inside the target of at most half; the partition's is 73% of 1.0's, and the SRAM inputs, whose 50 ps of hold no change at the cause removed (above), hold 716 of its 936.
