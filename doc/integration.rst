@@ -3,7 +3,7 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the clean-checkout run of the release commit c583a4f (``runs/release-1.0.rst``), and each names the file under that run's ``build/`` that gives it.
+Figures are from the clean-checkout run of the release commit 8400e74 (``runs/release-1.1.rst``), and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -38,21 +38,21 @@ Outline and obstruction
 -----------------------
 
 The die is the L below (``doc/floorplan_top.rst``), and the DEF writes it as a polygon.
-The abstract's ``SIZE`` is the bounding rectangle, 714.852 x 450.360 µm.
+The abstract's ``SIZE`` is the bounding rectangle, 701.028 x 450.360 µm.
 
 ====== ====================
 Corner Coordinates (µm)
 ====== ====================
 1      (0.000, 0.000)
-2      (714.852, 0.000)
-3      (714.852, 156.060)
-4      (351.378, 156.060)
-5      (351.378, 450.360)
+2      (701.028, 0.000)
+3      (701.028, 156.060)
+4      (344.466, 156.060)
+5      (344.466, 450.360)
 6      (0.000, 450.360)
 ====== ====================
 
-The hand-off abstract obstructs M1 to M9 and the base layers over two rectangles, the south leg (0.000, 0.000) to (714.852, 156.060) and the west leg (0.000, 156.060) to (351.378, 450.360).
-The notch from (351.378, 156.060) to (714.852, 450.360) carries no shape of the block and is free for the chip.
+The hand-off abstract obstructs M1 to M9 and the base layers over two rectangles, the south leg (0.000, 0.000) to (701.028, 156.060) and the west leg (0.000, 156.060) to (344.466, 450.360).
+The notch from (344.466, 156.060) to (701.028, 450.360) carries no shape of the block and is free for the chip.
 The abstract in ``build/mte_top/views/`` obstructs the whole bounding rectangle and must not be used for integration.
 
 Pins
@@ -61,23 +61,23 @@ Pins
 Every signal pin is the least shape of its layer, 0.024 x 0.084 µm, and the pins of a bus stand 0.384 µm apart.
 The pins on the notch edges stand 0.072 µm inside the die, since the router treats the notch as an obstruction.
 
-=============================================== ============ ===== ================================= =====
-Pins                                            Edge         Layer Span (µm)                         Count
-=============================================== ============ ===== ================================= =====
-``clk``                                         notch, south M5    x = 352.380                       1
-replay link, channels 0 and 1                   notch, south M5    x = 354.912 to 374.520            48
-replay link, channel 2                          notch, south M5    x = 445.104 to 453.960            24
-replay link, channel 3                          notch, south M5    x = 617.760 to 626.616            24
-replay link, channels 4, 5, 7, 6 (upwards)      notch, west  M4    y = 279.504 to 320.616            96
-``core_rst_n``, ``ring_rst_n``, ``ring_clk``    south        M5    x = 307.932, 328.284, 362.460     3
-``trig_hit``, ``trig_fail``                     south        M5    x = 313.680 to 316.776            9
-``ring_req_*``, ``ring_rsp_*``                  south        M5    x = 328.656 to 361.704            87
-``scan_en``, ``scan_in``, ``scan_out``          south        M5    x = 305.232 to 409.320            37
-``VDD``, ``VSS``                                top          M9    119 straps each                   2
-=============================================== ============ ===== ================================= =====
+============================================ ============ ===== ============================= =====
+Pins                                         Edge         Layer Span (µm)                     Count
+============================================ ============ ===== ============================= =====
+``clk``                                      notch, south M5    x = 345.468                   1
+replay link, channels 0 and 1                notch, south M5    x = 348.000 to 367.608        48
+replay link, channel 2                       notch, south M5    x = 436.464 to 445.320        24
+replay link, channel 3                       notch, south M5    x = 605.664 to 614.520        24
+replay link, channels 4, 5, 7, 6 (upwards)   notch, west  M4    y = 279.504 to 320.616        96
+``core_rst_n``, ``ring_rst_n``, ``ring_clk`` south        M5    x = 300.636, 343.260, 356.316 3
+``trig_hit``, ``trig_fail``                  south        M5    x = 306.768 to 309.864        9
+``ring_req_*``, ``ring_rsp_*``               south        M5    x = 322.128 to 355.560        87
+``scan_en``, ``scan_in``, ``scan_out``       south        M5    x = 298.320 to 402.408        37
+``VDD``, ``VSS``                             top          M9    117 and 118 straps            2
+============================================ ============ ===== ============================= =====
 
 A replay link is 24 pins in the order valid, first, last, ready, data.
-The spans are those of ``build/handoff/mte_top/mte_top.lef``.
+The spans are those of ``build/handoff/mte_top/mte_top.lef``, from the outer edge of the first pin to that of the last, and a single pin is given by its centre.
 
 Clocks
 ------
@@ -85,18 +85,18 @@ Clocks
 ``clk`` and ``ring_clk`` are asynchronous.
 The table gives the clock insertion delay from each clock pin of the top to its registers, as the Liberty views state it (``min_clock_tree_path`` and ``max_clock_tree_path`` at zero input transition, with the early and late derates), and the arrival at the register that the port budgets count from (the register nearest the mean arrival, early and late, from ``build/handoff/mte_top/reports/timing_func_<corner>.ports``).
 
-====== ============ ======================= ====================================
-Corner Clock        Insertion in view (ps)  Arrival at the reference (ps)
-====== ============ ======================= ====================================
-SS     ``clk``      431.2 to 473.6          431.1 early, 515.5 late
-SS     ``ring_clk`` 469.9 to 528.9          496.0 early, 590.6 late
-TT     ``clk``      328.2 to 362.6          330.0 early, 393.4 late
-TT     ``ring_clk`` 364.2 to 409.6          382.3 early, 453.9 late
-FF     ``clk``      270.2 to 302.7          273.1 early, 322.9 late
-FF     ``ring_clk`` 303.4 to 343.2          317.1 early, 374.5 late
-====== ============ ======================= ====================================
+====== ============ ====================== =============================
+Corner Clock        Insertion in view (ps) Arrival at the reference (ps)
+====== ============ ====================== =============================
+SS     ``clk``      409.9 to 466.3         419.6 early, 500.0 late
+SS     ``ring_clk`` 472.9 to 546.0         481.2 early, 571.6 late
+TT     ``clk``      316.6 to 357.5         320.4 early, 381.5 late
+TT     ``ring_clk`` 366.1 to 423.3         369.2 early, 437.9 late
+FF     ``clk``      263.7 to 297.3         264.1 early, 313.5 late
+FF     ``ring_clk`` 305.0 to 353.2         304.5 early, 360.0 late
+====== ============ ====================== =============================
 
-The insertion grows by about 26 ps (SS) over the 0 to 119 ps range of input transition that the view's tables cover.
+The insertion grows by about 26 ps at SS, 20 ps at TT and 15 ps at FF over the range of input transition that the view's tables cover.
 
 Port budgets and the timing of the views
 ----------------------------------------
@@ -105,23 +105,23 @@ The port budgets are those of the specification (``doc/constraints.rst``), with 
 They count from the reference arrival above, so a chip that times the block with its Liberty view adds the late arrival to each maximum input delay and the early arrival to each minimum input delay, and subtracts them from the output delays.
 The kit's cell derates must be applied to the view's cell as to every other cell, because the view's clock-to-output arcs are not derated.
 Without them the outputs read 52 to 75 ps more setup slack and 26 to 39 ps more hold slack at SS than the layout.
-These two ranges were measured on the views before the clean-checkout run of b511e1a, and neither that run nor the release run repeated that comparison.
+These two ranges were measured on the views before the clean-checkout run of b511e1a, and no later run, the release runs of 1.0 and 1.1 included, repeated that comparison.
 
 The worst slacks that the Liberty views give in ``func`` mode with these budgets are below (``build/handoff/mte_top/checks/view_func_<corner>.txt``).
 
-==================================================== ======== ========= ======= ========= ======= ========= =======
-Ports                                                Budget   Setup SS  Hold SS Setup TT  Hold TT Setup FF  Hold FF
-==================================================== ======== ========= ======= ========= ======= ========= =======
-``replay_valid``, ``_first``, ``_last``, ``_data``   400 in   86.7      48.3    218.3     31.0    290.9     19.8
-``replay_ready``                                     400 out  341.3     107.3   409.6     74.5    447.4     54.8
-``trig_hit``, ``trig_fail``                          500 out  232.8     114.3   304.8     79.5    345.2     58.1
-``ring_req_*`` inputs                                4500 in  4816.7    41.8    5010.8    23.2    5117.3    12.0
-``ring_req_ready``, ``ring_rsp_*``                   4500 out 5105.9    115.5   5212.4    79.5    5271.5    58.2
-``scan_in``, even bits (``clk``)                     400 in   124.8     43.1    234.5     23.2    295.9     14.3
-``scan_out``, even bits                              400 out  190.4     219.8   287.0     162.1   339.6     130.8
-``scan_in``, odd bits (``ring_clk``)                 4500 in  4833.2    68.0    5005.9    39.0    5103.1    24.8
-``scan_out``, odd bits                               4500 out 4869.7    252.3   5032.0    182.5   5125.3    141.6
-==================================================== ======== ========= ======= ========= ======= ========= =======
+================================================== ======== ======== ======= ======== ======= ======== =======
+Ports                                              Budget   Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
+================================================== ======== ======== ======= ======== ======= ======== =======
+``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   156.3    26.5    280.2    17.4    344.0    10.9
+``replay_ready``                                   400 out  350.6    84.2    415.2    56.9    449.0    40.5
+``trig_hit``, ``trig_fail``                        500 out  200.0    155.5   268.3    117.7   307.0    93.0
+``ring_req_*`` inputs                              4500 in  4891.1   39.5    5059.4   21.6    5151.0   10.0
+``ring_req_ready``, ``ring_rsp_*``                 4500 out 5227.7   121.1   5300.6   83.3    5341.6   61.8
+``scan_in``, even bits (``clk``)                   400 in   141.2    66.7    244.9    39.6    302.2    25.1
+``scan_out``, even bits                            400 out  226.8    203.4   306.2    156.4   349.3    126.5
+``scan_in``, odd bits (``ring_clk``)               4500 in  4773.6   42.1    4971.1   23.5    5081.4   12.0
+``scan_out``, odd bits                             4500 out 4898.9   156.7   5041.7   109.5   5120.5   82.9
+================================================== ======== ======== ======= ======== ======= ======== =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
 The resets have no port delay.
@@ -132,21 +132,19 @@ The view may read at most 5 ps more slack than the layout and at most 15 ps less
 The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
 The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
-The worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); other port paths were not read for it.
+On the layout of release 1.0, the worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); no other port path, and no path of release 1.1, was read for it.
 
-In the release run the check passes in all six sessions, with every slack of the view within -6.9 and +2.1 ps of the layout's: -6.49 to +1.90 ps at SS, -6.69 to +1.98 ps at TT and -6.85 to +2.07 ps at FF in ``func``, and -6.49 to +1.86, -6.69 to +2.04 and -6.85 to +1.98 ps in ``shift``.
-The largest differences are the setup slacks of ``scan_out[13]``, ``[16]`` and ``[17]``, where the view is the more pessimistic.
-Before the release commit the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
+In the release run the check passes in all six sessions at the top, with every slack of the view within -6.31 and +0.19 ps of the layout's: -6.27 to +0.16 ps at SS, -6.30 to +0.11 ps at TT and -6.20 to +0.19 ps at FF in ``func``, and -6.29 to +0.16, -6.31 to +0.12 and -6.18 to +0.19 ps in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
+All 648 slacks are compared in every session.
+Before release 1.0 the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
 The router's model writer had added 9 to 20 ps to the setup arcs of the three inputs whose paths pass a gate that also reads an output port's net (``replay_valid[0]`` and ``[1]`` through ``replay_ready[0]`` and ``[1]``, ``ring_req_valid`` through ``ring_req_ready``).
-Since the release commit the top's eco stage gives each such output a buffer of its own at its pin, and the final stage fails if any output port shares its net with the logic (``flow/ports.tcl``, ``runs/view-read-back.rst``).
+Since release 1.0 the top's eco stage gives each such output a buffer of its own at its pin, and the final stage fails if any output port shares its net with the logic (``flow/ports.tcl``, ``runs/view-read-back.rst``).
 Every output port's net now joins its driver to the port alone.
-In ``shift`` mode the layout's own session also times ``scan_in[16]``, so all 648 slacks are compared in every session.
 
-The partition's views are read back in the same way and within the same bounds, so both levels are now checked (``build/handoff/mte_channel/checks/view_<mode>_<corner>.txt``).
-In the partition view read-back run (``runs/partition-view-read-back.rst``), on layouts and views byte-identical to those of the release run, the partition passes in all six sessions with 394 slacks compared in each: -8.32 to +1.78 ps at SS, -6.60 to +0.83 ps at TT and -6.06 to +1.82 ps at FF in ``func``, and -8.32 to +1.87, -6.60 to +0.83 and -6.08 to +1.78 ps in ``shift``.
-The largest differences are the setup slacks of ``ring_in_addr[4]``, ``[5]`` and ``[11]`` at SS, where the view is the more pessimistic.
-The partition's 30 ``hit_mask`` outputs whose nets also feed its logic read within 2 ps of the layout, and no input shows an excess like the top's before its output buffers.
-The top's reports in that run are byte-identical to those of the release run.
+The partition's views are read back in the same way and within the same bounds (``build/handoff/mte_channel/checks/view_<mode>_<corner>.txt``).
+In the release run the partition passes in all six sessions, within -4.72 and +0.17 ps: -4.70 to +0.17 ps at SS, -3.19 to +0.14 ps at TT and -2.71 to +0.12 ps at FF in ``func`` with 394 slacks compared, and -4.72 to +0.10, -3.22 to +0.17 and -2.73 to +0.12 ps in ``shift`` with 392, since the layout's own session leaves two scan slacks untimed there.
+From release 1.1 both levels give every switching input a buffer of its own, and synthesis and the repairs leave out the full adder, whose carry-to-sum arc the model writer drops; before these, an inverter that repair had sized up at ``replay_data[10]`` gave the partition's view 6.58 ps of setup optimism, past the 5 ps bound (``runs/partition-view-read-back.rst``).
+The partition's 28 outputs whose nets also feed its logic in the release run's final DEF, 27 ``hit_mask`` bits and ``hit_valid``, read within the bounds.
 
 Power and supply drop
 ---------------------
@@ -154,30 +152,30 @@ Power and supply drop
 The block has one supply, ``VDD`` and ``VSS``, 0.70 V at TT.
 Power is that of the workload run of the recording sign-off of each level (``test=workload``, TT, ``build/signoff/<level>/report.json``), and each partition counts with its own run.
 
-===================================== ============ =================================================
-Item                                  Value        Source
-===================================== ============ =================================================
-power of the top, ``VDD``             468.8 mW     ``build/signoff/mte_top/report.json``, ``power_mw``
-of which the eight partitions         460.9 mW     8 x 57.62 mW, ``build/signoff/mte_channel/report.json``
-of which the SRAMs in one partition   53.3 mW      ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
-of which the top's own cells          7.8 mW       the difference
-current into ``VDD``, out of ``VSS``  670 mA       power of the top at 0.70 V
-===================================== ============ =================================================
+==================================== ======== =============================================================================
+Item                                 Value    Source
+==================================== ======== =============================================================================
+power of the top, ``VDD``            468.7 mW ``build/signoff/mte_top/report.json``, ``power_mw``
+of which the eight partitions        461.0 mW 8 x 57.63 mW, ``build/signoff/mte_channel/report.json``
+of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
+of which the top's own cells         7.7 mW   the difference
+current into ``VDD``, out of ``VSS`` 670 mA   power of the top at 0.70 V
+==================================== ======== =============================================================================
 
 The SRAM power is an assumed figure for each macro, so the totals are estimates.
 
 Bumps stand on a 40 µm pitch for each rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at (40 + 40i, 40 + 40j) µm, each with a 16 µm pad wholly inside the L.
-That gives 135 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 714 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
+That gives 124 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 639 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
 The floorplan stage writes them to ``build/mte_top/floorplan/bumps.toml``, ``flow/power_sources.py`` copies them into ``[power] sources`` of ``signoff/mte_top.toml``, and sign-off feeds the static drop analysis there.
 
 The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 2.0% in the top.
 
-====================== ====== ================= =================
-Level                  Share  ``VDD``           ``VSS``
-====================== ====== ================= =================
-``mte_channel``        0.5%   0.35% (2.48 mV)   0.34% (2.40 mV)
-``mte_top``            2.0%   0.71% (4.94 mV)   1.04% (7.30 mV)
-====================== ====== ================= =================
+=============== ===== =============== ===============
+Level           Share ``VDD``         ``VSS``
+=============== ===== =============== ===============
+``mte_channel`` 0.5%  0.35% (2.48 mV) 0.36% (2.49 mV)
+``mte_top``     2.0%  0.76% (5.32 mV) 1.05% (7.34 mV)
+=============== ===== =============== ===============
 
 The partition's drop is from its own supply pins, and the top's from the bumps as the only sources (``ir`` check of each ``report.json``).
 The chip's package and bump resistance come on top.
@@ -224,16 +222,16 @@ Setup is judged at SS, hold at FF and TT, and transition, capacitance and fanout
 It lists the worst path of each clock group and of each port group of the constraints, and ends in one ``PASS`` or ``FAIL`` line with the counts.
 Neither the libraries nor the constraints set a fanout limit, so the fanout check finds nothing to judge.
 
-=============== ===================== ============== ============= ============================
-Level           Setup at SS (func)    Hold at FF     Hold at TT    Clock nets above the leaves
-=============== ===================== ============== ============= ============================
-``mte_channel`` +59.4 ps              +9.1 ps        +15.9 ps      37, on M5 and M6
-``mte_top``     +87.0 ps              +11.8 ps       +17.6 ps      124, on M6 and M7
-=============== ===================== ============== ============= ============================
+=============== ================== ========== ========== ===========================
+Level           Setup at SS (func) Hold at FF Hold at TT Clock nets above the leaves
+=============== ================== ========== ========== ===========================
+``mte_channel`` +105.1 ps          +10.1 ps   +19.2 ps   39, on M5 and M6
+``mte_top``     +139.0 ps          +10.1 ps   +15.6 ps   115, on M6 and M7
+=============== ================== ========== ========== ===========================
 
 These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the release run, where hold is the worse of the two modes.
-The top's worst setup path is ``replay_valid[3]`` into ``g_link[3].u_replay_in.skid_data[4]``.
-Sign-off's own timing reads +67.5 ps of setup on the partition's layout and +93.5 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +8.5 and +9.6 ps of hold at FF.
+The top's worst setup path runs from ``g_link[0].u_replay_out.out_data[4]`` into the partition pin ``u_channel_0/replay_data[4]``, and the partition's from ``replay_data[3]`` into ``u_scaler.pair_sample0[0]``.
+Sign-off's own timing reads +111.5 ps of setup on the partition's layout and +125.3 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +8.0 and +7.3 ps of hold at FF.
 
 Not checked
 -----------
