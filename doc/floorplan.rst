@@ -43,7 +43,7 @@ The die was therefore widened by four steps to 160.704 µm, which read 52.1% on 
 From release 1.1 the scan chains are stitched again in the order of the clock tree's leaves, which cut the partition's hold buffers from 1,279 to under 1,000, and the width was derived again in whole steps from the cells that remain (``runs/hold-buffers-1.1.rst``).
 On the 160.704 µm outline the routed layout then read 51.5%.
 Three steps narrower, at 155.520 µm, it would read about 53.3%, but there the global route left six gcell edges between the count memories one track over capacity.
-Two steps narrower, at 157.248 µm, it reads 52.8% on the routed layout, the closest to 53% that a routed whole step gives; there three edges over the counter columns came out one track short at the M6 adjustment of 0.15, so M6 is adjusted by 0.10 in global routing (``flow/mte_channel/route.tcl``).
+Two steps narrower, at 157.248 µm, it reads 52.7% on the routed layout of the release 1.1 run (``runs/release-1.1.rst``), the closest to 53% that a routed whole step gives; there three edges over the counter columns came out one track short at the M6 adjustment of 0.15, so M6 is adjusted by 0.10 in global routing (``flow/mte_channel/route.tcl``).
 The floorplan stage prints the expected figure again for each new netlist.
 The die width is a whole number of 1.728 µm steps and the height of 8.64 µm steps, so the outline is a whole number of sites and rows, and of the M4 to M7 track pitches, for the copies that the top level mirrors.
 The core keeps 2.16 µm from the die edge on every side, the least distance that is a whole number of rows and of the M4 pitch, so the macros along the south edge start on an M4 track.

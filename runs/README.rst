@@ -228,5 +228,49 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``hold-buffers-1.1.rst``
+     - a6cbfa1 to 9e1616f
+     - both
+     - hold-buffer changes on scratch layouts, eco stage
+     - +15 to +105 (eco)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``release-1.1.rst``
+     - 8400e74
+     - mte_channel
+     - sign-off and release, PASS, clean checkout
+     - +111
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 31,157
+     - 10,802
+   * - ``release-1.1.rst``
+     - 8400e74
+     - mte_top
+     - sign-off and release, PASS, clean checkout
+     - +125
+     - 0
+     - +7.3
+     - 3 edges over adjusted capacity, free tracks
+     - 0
+     - 17,734 and 8 partitions
+     - 177,263
+   * - ``release-1.1.rst``
+     - 8400e74
+     - both
+     - own checks and hand-off, clean checkout
+     - +118 flat
+     - 0
+     - +9.1 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of the release commit c583a4f, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of the release commit 8400e74, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
