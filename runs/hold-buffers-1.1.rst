@@ -3,7 +3,7 @@ Hold buffers of release 1.1
 
 Release 1.0 carried 12,875 hold buffers over its nine levels, 5.2% of their placed cells (``clean-signoff.rst``): 2,643 at the top and 1,279 in each copy of the partition.
 This record traces them to their causes, gives the changes tried at each cause with their figures, and the flow that release 1.1 keeps.
-Every experiment ran the committed layout scripts of its day, with the change named, on a placed layout from the same flow, in a scratch copy of the checkout, with four threads; the figures of the release itself are in ``release-1.1.rst``.
+Every experiment ran the committed layout scripts of its day, with the change named, on a placed layout from the same flow, in a scratch copy of the checkout, with four threads; the figures of the release itself, from the run of ``release-1.1.rst``, are in the last section.
 ``make hold-buffers-<level>`` (``flow/report_hold_buffers.tcl``) counts the buffers of a final layout by the kind of endpoint that they delay and by the stage that added them, and from 1.1 it counts the inputs' delay cells (``hold_port``) with the repair's own (``hold``).
 
 The top at release 1.0

@@ -26,7 +26,7 @@ hold-buffer reports                            08:20         1.5 min
 ============================================== ============= ===========
 
 The times of the ``make signoff`` steps are those of the files that each step wrote last, and the sign-off runs' from their reports.
-The two whole sign-off runs took longer than those of 1.0 (16.5 and 43.5 min) on the same checks; the machine had been replaced since, and the runs were not timed apart.
+The two whole sign-off runs took longer than those of 1.0 (16.5 and 43.5 min) with the same checks; the cause was not looked into.
 
 Layouts
 -------
