@@ -50,7 +50,7 @@ max = 64
 figure = "bench_latency_cycles"
 max = 16
 
-# outline fixed at RTL freeze: 160.704 x 138.240 um, sized for 53% utilization
+# outline of release 1.1: 157.248 x 138.240 um, 52.7% utilization (53% planned)
 [[goal]]
 figure = "die_area_um2"
-max = 22216
+max = 21738

@@ -72,7 +72,7 @@ ir_drop_pct = 2.0
 figure = "bench_window_cycles"
 max = 64
 
-# outline fixed at RTL freeze: the L's bounding rectangle, 714.852 x 450.360 um
+# outline of release 1.1: the L's bounding rectangle, 701.028 x 450.360 um
 [[goal]]
 figure = "die_area_um2"
-max = 321941
+max = 315715
