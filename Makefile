@@ -51,7 +51,8 @@ $(foreach block,$(BLOCKS),$(STAMPS)/$(block).route $(STAMPS)/$(block).eco): flow
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).final): flow/wires.tcl
 $(STAMPS)/mte_top.cts $(STAMPS)/mte_top.eco $(STAMPS)/mte_top.final: flow/ports.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/scan_order.tcl
-$(foreach block,$(BLOCKS),$(eval $(foreach stage,cts route final,$(STAMPS)/$(block).$(stage)): flow/$(block)/targets.tcl))
+$(foreach block,$(BLOCKS),$(eval $(foreach stage,place cts route final,$(STAMPS)/$(block).$(stage)): flow/$(block)/targets.tcl))
+$(foreach block,$(BLOCKS),$(STAMPS)/$(block).place): $(STAMPS)/%.place: flow/spares.tcl flow/%/spares.mix
 
 # targets by block and stage
 define block_targets
@@ -64,7 +65,7 @@ early-$(1): $(KIT)/kit.sha256 build/$(1)/synth/synth.v
 
 .PHONY: signoff-$(1) check-$(1)
 signoff-$(1): $(KIT)/kit.sha256
-	$(if $(filter mte_top,$(1)),$(PYTHON) flow/power_sources.py --check --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.toml)
+	$(if $(filter mte_top,$(1)),$(PYTHON) flow/power_sources.py --check --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.common.toml)
 	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 check-$(1): build/$(1)/place/place.odb
@@ -79,7 +80,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 # the top's bump sources in its sign-off settings, from its floorplan
 .PHONY: power-sources
 power-sources: build/mte_top/floorplan/floorplan.odb
-	$(PYTHON) flow/power_sources.py --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.toml
+	$(PYTHON) flow/power_sources.py --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.common.toml
 
 # equivalence
 .PHONY: equiv-mte_channel views-mte_channel views-mte_top
@@ -127,7 +128,7 @@ build/%.png: build/%.def flow/picture.tcl $(KIT)/kit.sha256
 SEED ?= 1
 MODES := func shift
 CORNERS := ss ff
-OWN_CHECKS := $(foreach check,scan xprop reports targets,$(foreach block,$(BLOCKS),$(check)-$(block))) flat-timing
+OWN_CHECKS := $(foreach check,scan xprop reports targets spares,$(foreach block,$(BLOCKS),$(check)-$(block))) flat-timing
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -158,6 +159,16 @@ $(foreach block,$(BLOCKS),targets-$(block)): targets-%: $(KIT)/kit.sha256
 	@mkdir -p $(OWN_OUT)/$*/reports
 	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) TARGET_LAYOUT=$(call own_layout,$*) \
 	    openroad -exit -no_init flow/check_targets.tcl 2>&1 | tee $(OWN_OUT)/$*/reports/targets.log | grep -E '^(PASS|FAIL|NOTE|targets)'
+
+# spare clusters: completeness, reach from the logic and share of the cell area
+spare_reach = $(shell sed -n 's/^set target(spare_reach) *//p' flow/$(1)/targets.tcl)
+
+$(foreach block,$(BLOCKS),spares-$(block)): spares-%: $(KIT)/kit.sha256
+	@test -n "$(call own_layout,$*)" || { echo "spares: no layout of $*"; exit 1; }
+	@mkdir -p $(OWN_OUT)/$*/reports
+	$(PYTHON) flow/report_spares.py --def $(call own_layout,$*) --mix flow/$*/spares.mix \
+	    $(foreach file,$(wildcard $(KIT)/lef/*.lef),--lef $(file)) --reach-max $(call spare_reach,$*) \
+	    --area-min-percent 1 --area-max-percent 2 2>&1 | tee $(OWN_OUT)/$*/reports/spares.txt
 
 # hold buffers of the final layout by endpoint kind and by the stage that added them
 .PHONY: $(foreach block,$(BLOCKS),hold-buffers-$(block))

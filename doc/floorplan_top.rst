@@ -165,7 +165,7 @@ The pairs on either side feed the straps along their length, as the partition's 
 Bumps stand on a 40 µm pitch for each rail, VDD at (20 + 40i, 20 + 40j) and VSS at (40 + 40i, 40 + 40j), each with a 16 µm pad that lies wholly inside the L.
 That gives 124 VDD and 115 VSS bumps (135 and 115 on the 714.852 µm outline of release 1.0).
 Each pad covers two or three M9 straps of its rail, and sign-off is given every point under the pad where such a strap crosses an M8 strap of the same rail, 639 points for VDD and 641 for VSS.
-The floorplan stage writes them to ``bumps.toml`` in its folder, ``make power-sources`` copies them into ``[power] sources`` in ``signoff/mte_top.toml``, and ``make signoff-mte_top`` stops if the two differ.
+The floorplan stage writes them to ``bumps.toml`` in its folder, ``make power-sources`` copies them into ``[power] sources`` in ``signoff/mte_top.common.toml``, and ``make signoff-mte_top`` stops if the two differ.
 
 The static drop was estimated on the placed layout of the 687.204 µm outline (partitions 153.792 µm wide) in the manner of the sign-off check, with its layer resistances (0.40 Ω a square on M7 to M9), each partition drawing a given power at its supply pins and the top's cells sharing the rest.
 The limit at the top is 2.0% of the supply.

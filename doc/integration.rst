@@ -157,7 +157,7 @@ Item                                 Value    Source
 ==================================== ======== =============================================================================
 power of the top, ``VDD``            468.7 mW ``build/signoff/mte_top/report.json``, ``power_mw``
 of which the eight partitions        461.0 mW 8 x 57.63 mW, ``build/signoff/mte_channel/report.json``
-of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.toml``
+of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.limits.toml``
 of which the top's own cells         7.7 mW   the difference
 current into ``VDD``, out of ``VSS`` 670 mA   power of the top at 0.70 V
 ==================================== ======== =============================================================================
@@ -166,7 +166,7 @@ The SRAM power is an assumed figure for each macro, so the totals are estimates.
 
 Bumps stand on a 40 µm pitch for each rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at (40 + 40i, 40 + 40j) µm, each with a 16 µm pad wholly inside the L.
 That gives 124 ``VDD`` and 115 ``VSS`` bumps on the M9 straps, with 639 and 641 feed points where the pads' M9 straps cross M8 straps of their rail.
-The floorplan stage writes them to ``build/mte_top/floorplan/bumps.toml``, ``flow/power_sources.py`` copies them into ``[power] sources`` of ``signoff/mte_top.toml``, and sign-off feeds the static drop analysis there.
+The floorplan stage writes them to ``build/mte_top/floorplan/bumps.toml``, ``flow/power_sources.py`` copies them into ``[power] sources`` of ``signoff/mte_top.common.toml``, and sign-off feeds the static drop analysis there.
 
 The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 2.0% in the top.
 
