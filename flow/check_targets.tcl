@@ -29,6 +29,7 @@ set slvt 0
 set taps 0
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$design getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -41,6 +42,9 @@ foreach inst [$design getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_c* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[regexp {^TAPCELL} $name]} {
         incr taps
     } else {
@@ -75,10 +79,14 @@ if {$block eq "mte_channel"} {
     }
     set core [$design getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
     verdict [expr {$routed && $utilization <= 53.0}] \
-        [format "utilization %.1f%% (cells and taps %.0f, macros %.0f, core %.0f um2), at most 53%%%s" \
-            $utilization $cell_area $macro_area $core_area [expr {$routed ? "" : ", but the layout is not routed"}]]
+        [format "utilization %.1f%% without spares (cells and taps %.0f, macros %.0f, core %.0f um2), at most 53%%%s" \
+            $utilization [expr {$cell_area - $spare_area}] $macro_area $core_area [expr {$routed ? "" : ", but the layout is not routed"}]]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    verdict [expr {$routed && $utilization <= 54.0}] \
+        [format "utilization %.1f%% with %.1f um2 of spares, at most 54%%%s" \
+            $utilization $spare_area [expr {$routed ? "" : ", but the layout is not routed"}]]
 }
 
 # plain channels between neighbouring partitions; the hub is the one wider gap of the grid

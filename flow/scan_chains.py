@@ -262,6 +262,10 @@ class Netlist:
         return found
 
 
+def instance_masters(module):
+    return {inst: master for master, inst, pins in module.instances}
+
+
 def trace(netlists, module_name, index, cache):
     key = (module_name, index)
     if key in cache:
@@ -340,14 +344,31 @@ def main():
             print(f"scan chains: {arguments.top} chain {index}, {length} flops, "
                   f"{'inverted' if parity else 'not inverted'} from scan_in to scan_out")
 
-        # every scan flop of each level lies on one of its chains
+        # every scan flop of each level lies on one of its chains, but for
+        # spare flops whose clock, enable and scan input are tied
         for name, module in modules.items():
             scan_flops = {inst for master, inst, pins in module.instances if "SI" in pins}
+            netlist = netlists[name]
+            masters = instance_masters(module)
+            drivers = {net: masters[inst] for (inst, pin), net in netlist.outputs.items()}
+            spares = set()
+            for master, inst, pins in module.instances:
+                if "SI" not in pins or not inst.startswith("spare_c"):
+                    continue
+                for pin in ("CLK", "SE", "SI"):
+                    nets = bits_of(module, pins[pin]) if pin in pins else []
+                    if len(nets) != 1 or not drivers.get(netlist.find(nets[0]), "").startswith("TIE"):
+                        raise ChainError(f"{name}: spare flop {inst} has {pin} not tied")
+                spares.add(inst)
+            if spares:
+                print(f"scan chains: {name} holds {len(spares)} tied spare flops on no chain")
             linked = set()
             for (module_name, _), (_, _, seen) in cache.items():
                 if module_name == name:
                     linked |= seen
-            missing = scan_flops - linked
+            if spares & linked:
+                raise ChainError(f"{name}: spare flop {sorted(spares & linked)[0]} is on a chain")
+            missing = scan_flops - linked - spares
             if (name, low) in cache and missing:
                 raise ChainError(f"{name}: {len(missing)} of {len(scan_flops)} scan flops on no chain, "
                                  f"such as {sorted(missing)[0]}")

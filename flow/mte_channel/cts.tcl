@@ -141,5 +141,12 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
+# the spare flops are held from repair once the tree is built
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # results
 report_tree_results

@@ -159,6 +159,14 @@ source $::env(FLOW_ROOT)/flow/scan_stitch.tcl
 
 # placement against the clock, with the chains in
 global_placement -timing_driven -virtual_cts -density $density
+
+# spare clusters where the logic lies, before any repair
+set spare_mix $::env(FLOW_ROOT)/flow/mte_top/spares.mix
+set spare_radius $target(spare_radius)
+set spare_radius_max 80.0
+set spare_clusters_max $target(spare_clusters_max)
+set spare_keepout $target(halo)
+source $::env(FLOW_ROOT)/flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max

@@ -87,3 +87,9 @@ set target(bump_origin,VSS) {40.0 40.0}
 
 # the top's own chains; the partitions' chains pass straight through
 set target(chains) {16 clk 17 ring_clk}
+
+# spare clusters: reach from any logic cell and the budget of clusters, which
+# 2% of the top's cell area bounds
+set target(spare_reach)        30.0
+set target(spare_radius)       26.0
+set target(spare_clusters_max) 39
