@@ -1,6 +1,7 @@
 # Spare-cell clusters, placed after global placement so that their sites follow
 # the logic. Expects spare_mix (a mix file), spare_radius and spare_radius_max
-# (um), spare_clusters_max and spare_keepout (um around blocks and macros).
+# (um), spare_clusters_max, spare_keepout (um around blocks and macros) and
+# spare_cover (logic or rows).
 
 proc read_spare_mix {path} {
   set mix {}
@@ -91,6 +92,17 @@ foreach inst [$spare_block getInsts] {
     set logic_bin([expr {int($x / $spare_dbu / $bin)}],[expr {int($y / $spare_dbu / $bin)}]) 1
   }
 }
+# with spare_cover set to rows, every row counts as logic, for a level whose
+# clusters can reach all of its rows within the budget
+if {$spare_cover eq "rows"} {
+  foreach row [$spare_block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]
+    for {set x [expr {[$box xMin] / double($spare_dbu)}]} {$x < [$box xMax] / double($spare_dbu)} {set x [expr {$x + 1.0}]} {
+      set logic_bin([expr {int($x / $bin)}],[expr {int($y / $bin)}]) 1
+    }
+  }
+}
 set bins {}
 foreach key [array names logic_bin] {
   lassign [split $key ,] bx by
@@ -99,7 +111,8 @@ foreach key [array names logic_bin] {
 set bins [lsort -real -index 1 [lsort -real -index 0 $bins]]
 
 # candidate sites: every eighth row, every 40th site, where a cluster fits
-# in that row and the one above, clear of every keep-out
+# in that row and the one above, clear of every keep-out and tap; the
+# clusters stand firm there, so that legalization moves the logic instead
 array unset segments
 foreach row [$spare_block getRows] {
   set box [$row getBBox]
@@ -116,6 +129,23 @@ proc spare_segment {y x0 x1} {
   }
   return {}
 }
+array unset fixed
+foreach inst [$spare_block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+proc spare_row_clear {y x0 x1} {
+  if {[info exists ::fixed($y)]} {
+    foreach span $::fixed($y) {
+      if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set candidates {}
 foreach row_y [lsort -integer [array names segments]] {
   set first [lindex $segments($row_y) 0]
@@ -128,7 +158,8 @@ foreach row_y [lsort -integer [array names segments]] {
     set step [expr {40 * $site_width}]
     for {set x [expr {$x_min + $step / 2 / $site_width * $site_width}]} {$x + $cluster_width <= $x_max} {incr x $step} {
       set upper [spare_segment [expr {$row_y + $height}] $x [expr {$x + $cluster_width}]]
-      if {$upper eq {}} {
+      if {$upper eq {} || ![spare_row_clear $row_y $x [expr {$x + $cluster_width}]]
+          || ![spare_row_clear [expr {$row_y + $height}] $x [expr {$x + $cluster_width}]]} {
         continue
       }
       set clear 1
@@ -231,6 +262,71 @@ while 1 {
   }
 }
 
+# each cluster then moves, within 12 um, to the site that brings its
+# farthest bin nearest; a bin keeps the nearest cluster
+proc spare_farthest {bins chosen} {
+  set worst 0.0
+  set owner {}
+  foreach point $bins {
+    lassign $point bx by
+    set nearest 1e9
+    set index 0
+    set best 0
+    foreach site $chosen {
+      set distance [expr {abs($bx - [lindex $site 3]) + abs($by - [lindex $site 4])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $index
+      }
+      incr index
+    }
+    lappend owner $best
+    set worst [expr {max($worst, $nearest)}]
+  }
+  return [list $worst $owner]
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [spare_farthest $bins $chosen] worst owner
+  puts [format "spares: round %d, farthest logic bin %.1f um from its cluster" $round $worst]
+  set moved 0
+  for {set cluster 0} {$cluster < [llength $chosen]} {incr cluster} {
+    set own {}
+    foreach point $bins bin_owner $owner {
+      if {$bin_owner == $cluster} {
+        lappend own $point
+      }
+    }
+    set site [lindex $chosen $cluster]
+    set best_site $site
+    set best_reach 1e9
+    foreach candidate [concat [list $site] $candidates] {
+      if {abs([lindex $candidate 3] - [lindex $site 3]) + abs([lindex $candidate 4] - [lindex $site 4]) > 12.0} {
+        continue
+      }
+      set reach 0.0
+      foreach point $own {
+        set reach [expr {max($reach, abs([lindex $point 0] - [lindex $candidate 3]) + abs([lindex $point 1] - [lindex $candidate 4]))}]
+        if {$reach >= $best_reach} {
+          break
+        }
+      }
+      if {$reach < $best_reach} {
+        set best_reach $reach
+        set best_site $candidate
+      }
+    }
+    if {$best_site ne $site && [lsearch -exact $chosen $best_site] < 0} {
+      lset chosen $cluster $best_site
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+puts [format "spares: %d clusters, farthest logic bin %.1f um from its cluster" \
+  [llength $chosen] [lindex [spare_farthest $bins $chosen] 0]]
+
 # clusters in order of their sites, tied low, outputs open
 set chosen [lsort -real -index 4 [lsort -real -index 3 $chosen]]
 set cluster 0
@@ -248,9 +344,26 @@ foreach site $chosen {
       set inst [odb::dbInst_create $spare_block $master $name]
       $inst setOrient [lindex $orients $row]
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       incr x [$master getWidth]
       lappend insts $inst
+    }
+  }
+  # a cluster inside a placement region joins its group, since the legalizer
+  # keeps every other cell out of the region
+  foreach group [$spare_block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x0 && $x0 + $cluster_width <= [$box xMax] && [$box yMin] <= $y0 && $y0 + 2 * $height <= [$box yMax]} {
+        foreach inst $insts {
+          $group addInst $inst
+        }
+        puts [format "spares: cluster %02d joins group %s" $cluster [$group getName]]
+        break
+      }
     }
   }
   foreach inst $insts {

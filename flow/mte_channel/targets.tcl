@@ -28,7 +28,9 @@ set target(supply_layer)  M6
 # scan chains: port index and clock
 set target(chains) {0 clk 1 ring_clk}
 
-# spare clusters: reach from any logic cell and the budget of clusters
+# spare clusters: reach from any logic cell, the budget of clusters, and the
+# planned cover of every row
 set target(spare_reach)        20.0
-set target(spare_radius)       14.0
-set target(spare_clusters_max) 48
+set target(spare_radius)       16.5
+set target(spare_clusters_max) 49
+set target(spare_cover)        rows

@@ -160,13 +160,6 @@ source $::env(FLOW_ROOT)/flow/scan_stitch.tcl
 # placement against the clock, with the chains in
 global_placement -timing_driven -virtual_cts -density $density
 
-# spare clusters where the logic lies, before any repair
-set spare_mix $::env(FLOW_ROOT)/flow/mte_top/spares.mix
-set spare_radius $target(spare_radius)
-set spare_radius_max 80.0
-set spare_clusters_max $target(spare_clusters_max)
-set spare_keepout $target(halo)
-source $::env(FLOW_ROOT)/flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max
@@ -176,6 +169,16 @@ report_checks -path_delay max -format end -group_path_count 10
 # the scan ports and the core reset reach the far partitions only with repair, so setup
 # is repaired here and the tree starts from a placement that meets
 repair_timing -setup
+
+# spare clusters where the logic and its repairs lie, before legalization
+set spare_mix $::env(FLOW_ROOT)/flow/mte_top/spares.mix
+set spare_radius $target(spare_radius)
+set spare_radius_max 80.0
+set spare_clusters_max $target(spare_clusters_max)
+set spare_keepout $target(halo)
+set spare_cover $target(spare_cover)
+source $::env(FLOW_ROOT)/flow/spares.tcl
+
 detailed_placement
 improve_placement
 check_placement

@@ -93,3 +93,4 @@ set target(chains) {16 clk 17 ring_clk}
 set target(spare_reach)        30.0
 set target(spare_radius)       26.0
 set target(spare_clusters_max) 39
+set target(spare_cover)        logic
