@@ -115,6 +115,40 @@ build/mte_top/final/final.gds: build/mte_top/final/final.odb build/mte_channel/f
 	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	    -rd block_files=build/mte_channel/final/final.gds -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
 
+# metal-only ECO trial of each level, on its final database, in a folder of
+# its own; its sign-off configuration compares it with the final layout
+ECO_TRIAL_INPUTS = flow/eco_metal.tcl flow/routing.tcl flow/wires.tcl flow/$(1)/setup.tcl flow/$(1)/targets.tcl \
+    flow/$(1)/eco_trial.txt constraints/$(1).func.sdc $(KIT)/kit.sha256
+
+.PHONY: eco-trial $(foreach block,$(BLOCKS),eco-trial-$(block) eco-signoff-$(block))
+eco-trial: $(foreach block,$(BLOCKS),eco-signoff-$(block))
+
+$(foreach block,$(BLOCKS),eco-trial-$(block)): eco-trial-%: build/%/eco_trial/eco_trial.gds
+
+$(foreach block,$(BLOCKS),$(STAMPS)/$(block).eco_trial): $(STAMPS)/%.eco_trial: build/%/final/final.odb FORCE
+	$(call update_stamp,$@,$(filter-out FORCE,$^) $(call ECO_TRIAL_INPUTS,$*))
+
+$(foreach block,$(BLOCKS),build/$(block)/eco_trial/eco_trial.odb): build/%/eco_trial/eco_trial.odb: $(STAMPS)/%.eco_trial
+	@mkdir -p $(@D)
+	FLOW_BLOCK=$* FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) FLOW_OUT=$(@D) FLOW_THREADS=$(THREADS) \
+	    ECO_START=build/$*/final/final.odb ECO_CHANGES=flow/$*/eco_trial.txt \
+	    $(ROUTER) -exit flow/eco_metal.tcl 2>&1 | tee $(@D)/eco_trial.log
+
+build/mte_channel/eco_trial/eco_trial.gds: build/mte_channel/eco_trial/eco_trial.odb flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=build/mte_channel/eco_trial/eco_trial.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CHANNEL_LEFS)" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
+
+build/mte_top/eco_trial/eco_trial.gds: build/mte_top/eco_trial/eco_trial.odb build/mte_channel/final/final.gds flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=build/mte_top/eco_trial/eco_trial.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd block_files=build/mte_channel/final/final.gds -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
+
+$(foreach block,$(BLOCKS),eco-signoff-$(block)): eco-signoff-%: eco-trial-% $(KIT)/kit.sha256
+	signoff run signoff/$*_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 # pictures
 PICTURES := $(foreach block,$(BLOCKS),$(foreach stage,$(LAYOUT_STAGES),$(wildcard build/$(block)/$(stage)/$(stage).def)))
 
