@@ -205,6 +205,62 @@ Since ``SDFH`` has only QN, the data inverts at each flop along a chain.
 The two stages of each synchronizer (``mte_sync``, named by their ``meta`` first stage) are stitched as a pair, first stage then second, so the first stage feeds only its second stage and no chain ends on it.
 The tie that held each ``scan_out`` low in the RTL is removed, and a buffer from the chain's last flop drives the port.
 
+Spare cells
+-----------
+
+The partition carries 48 clusters of spare cells in its base layers, so that a later fix can be made in metal alone (``flow/spares.tcl``).
+The mix follows the functions that the partition's logic uses most, counted in release 1.1's final netlist, and what a fix in its units would likely need: a count of the counter or the scaler needs XOR and carry terms, a compare in the raster or the bank queues NAND, NOR and AND-OR terms, and a control fix in the station or the admission logic a register and a select.
+
+===== ============ ===== ===========================================================================
+Kind  Cell         Count Use
+===== ============ ===== ===========================================================================
+inv   INVx2        2     the most common cell (6,650 in release 1.1); a pair restores polarity or adds delay
+buf   BUFx4f       2     the next most common (about 3,500); drives a moved or lengthened net
+nand2 NAND2x1      1     gates an enable or a valid flag
+nor2  NOR2x1       1     the same for active-low terms
+aoi21 AOI21x1      1     an extra term in a condition, inverted
+oai21 OAI21x1      1     the same in product-of-sums form
+ao21  AO21x1       1     the most common complex gate after AO32 (910); adds a term without inversion
+xor2  XOR2x2       1     counts, compares and parity (719)
+xnor2 XNOR2x2      1     equality compares (630)
+sel2  AO22x1       1     a 2:1 select, with an inverter of the cluster for the select's complement
+dff   SDFHx1       1     the scan flip-flop of the design, for an added or retimed register
+tie   TIELOx1      1     holds every input of the cluster low
+===== ============ ===== ===========================================================================
+
+The kit has no multiplexer cell, so the select is an AND-OR gate.
+The gates are of the sizes that repair uses, since the flow's dont-use list bars the weaker ones, and XOR2x2 and XNOR2x2 are smaller than the x1 sizes in this kit.
+A cluster stands in two rows, 3.240 µm wide, and takes 1.706 µm².
+
+Every input of a cluster, the flip-flop's clock, scan enable and scan input included, is tied to the cluster's net ``spare_cNN_lo`` from its tie cell, and every output is left open.
+The spare flip-flops are therefore on no clock tree and no scan chain, and the scan check accepts a flip-flop off the chains only where it is a spare tied in this way.
+Gates, tie cells and tie nets are dont_touch from insertion, so that no repair resizes, buffers or removes them.
+The flip-flops become dont_touch once the tree is built, because the tree builder stops at a dont_touch flip-flop.
+Instances are named ``spare_cNN_<kind>_<index>`` (``spare_c07_nand2_0``) and the tie cell ``spare_cNN_tie``, where NN numbers the clusters from the south-west corner by rows.
+
+The clusters go in at the place stage, after setup repair and before legalization.
+Their sites lie on a lattice of every eighth row and every 40th site, 2.16 µm in both directions, where a cluster fits in two rows clear of taps and of the macros' halos.
+The plan covers every row: sites are added, greedily, until each 2 µm bin of the rows lies within the planned reach of a cluster, starting at 16.5 µm and growing by 0.5 µm until 48 clusters suffice, and each cluster then moves within 12 µm to the site that shortens its farthest reach.
+The clusters are placed firm, so that legalization moves the logic around them.
+Covering the rows rather than the placed logic keeps the cells that later stages add within reach (``runs/spares-1.2.rst``).
+
+On the layout built from commit 70baea4 (``runs/spares-1.2.rst``):
+
+================================ =========== =================
+Figure                           Value       Target
+================================ =========== =================
+clusters                         48          --
+spare cells                      672         --
+spare area                       81.88 µm²   --
+share of the cell area           1.93%       1% to 2%
+reach from any logic cell        17.55 µm    at most 20 µm
+utilization without the spares   52.8%       at most 53%
+utilization with the spares      53.2%       at most 54.0%
+================================ =========== =================
+
+The 2% budget allows 49 clusters, and the flow stops at 48 (``flow/mte_channel/targets.tcl``).
+``make spares-mte_channel`` checks every cluster's cells, the reach and the share, and ``make targets-mte_channel`` the utilization.
+
 Timing views
 ------------
 

@@ -245,6 +245,50 @@ The gaps between columns 0 and 1, between columns 2 and 3 and in the top row, an
 Cuts B and H carry more than planned, because the hub's logic fills the hub up to its top, and scan links and repair buffers add short crossings there.
 M7 over the partitions is left almost wholly to the clock trunks, since the global route finds room for every hit bus in the channels.
 
+Spare cells
+-----------
+
+The top carries 38 clusters of spare cells in its own logic regions, channels and margins, never over a partition (``flow/spares.tcl``).
+Its logic is mostly buffers (about 7,200 in release 1.1's final netlist), pipeline registers of the replay and hit links (2,799 scan flip-flops), inverters (1,946), and the adders of the totals (675 XOR2, 399 MAJ), so a fix there most likely re-drives or delays a link, adds a register stage, or changes a count or a select in the hub.
+
+===== ============ ===== ======================================================================
+Kind  Cell         Count Use
+===== ============ ===== ======================================================================
+inv   INVx2        2     a pair restores polarity or adds delay on a link
+buf   BUFx4f       1     drives a moved or lengthened net
+nand2 NAND2x1      1     gates an enable or a valid flag
+nor2  NOR2x1       1     the same for active-low terms
+aoi21 AOI21x1      1     an extra term in a condition, inverted
+oai21 OAI21x1      1     the same in product-of-sums form
+xor2  XOR2x2       1     counts and compares in the totals
+xnor2 XNOR2x2      1     equality compares
+sel2  AO22x1       1     a 2:1 select, with an inverter of the cluster for the select's complement
+dff   SDFHx1       1     the scan flip-flop of the design, for an added link stage
+tie   TIELOx1      1     holds every input of the cluster low
+===== ============ ===== ======================================================================
+
+A cluster stands in two rows, 2.808 µm wide, so that it fits the 6 µm margins, and takes 1.502 µm², one buffer and the AND-OR gate fewer than the partition's, so that the 2% budget holds 39 clusters.
+Ties, names and holds are as in the partition (``doc/floorplan.rst``), and a cluster whose site lies in a placement region (the hub, a replay stage or a hit stage) joins that region's group, since the legalizer keeps every other cell out of a region.
+
+The sites lie on the same lattice as in the partition, clear of taps and of the partitions' halos.
+The plan covers the top's placed logic after setup repair, since covering all of the margins and channels would take far more clusters than the budget: the reach starts at 26 µm and grows by 0.5 µm until 39 clusters suffice, and each cluster then moves within 12 µm to shorten its farthest reach.
+
+On the layout built from commit 70baea4 (``runs/spares-1.2.rst``):
+
+========================= =========== ===============
+Figure                    Value       Target
+========================= =========== ===============
+clusters                  38          --
+spare cells               456         --
+spare area                57.07 µm²   --
+share of the cell area    1.88%       1% to 2%
+reach from any logic cell 48.14 µm    at most 30 µm
+========================= =========== ===============
+
+The reach is missed.
+The top's logic lies along about 4,400 µm of margins and channels, 6 to 36 µm wide, and repairs put buffers along all of them; a cover of release 1.1's final logic within 30 µm takes 71 clusters, about 3.4% of the cell area.
+Four placements were tried (``runs/spares-1.2.rst``), and the committed one reaches 48.1 µm within the budget.
+
 Checks
 ------
 

@@ -214,6 +214,79 @@ Chain                        Clock        Flops     From ``scan_in`` to ``scan_o
 
 The longest chain takes 4,591 shift cycles, 45.9 µs at 10 ns.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells in their base layers for changes in metal alone.
+Every cluster of a level holds the same cells, which ``flow/<level>/spares.mix`` lists and ``doc/floorplan.rst`` and ``doc/floorplan_top.rst`` explain:
+
+=============== ======== ===== ==============================================================================================
+Level           Clusters Cells Cells of one cluster
+=============== ======== ===== ==============================================================================================
+``mte_channel`` 48       14    2 INVx2, 2 BUFx4f, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO21x1, XOR2x2, XNOR2x2, AO22x1, SDFHx1, TIELOx1
+``mte_top``     38       12    2 INVx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, XNOR2x2, AO22x1, SDFHx1, TIELOx1
+=============== ======== ===== ==============================================================================================
+
+A cell is named ``spare_cNN_<kind>_<index>``, with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao21``, ``xor2``, ``xnor2``, ``sel2`` and ``dff``, and each cluster's tie cell is ``spare_cNN_tie`` on net ``spare_cNN_lo``.
+All inputs are on that net, all outputs are open, and every spare is dont_touch and placed firm.
+A cluster stands in two rows, and the tables give the centre of each cluster in the level's own coordinates.
+They are written by ``flow/report_spares.py --table`` from the final DEFs of the layouts built from commit 70baea4.
+
+``mte_channel``:
+
+====================== ====================== ======================
+Cluster, centre (µm)   Cluster, centre (µm)   Cluster, centre (µm)
+====================== ====================== ======================
+c00 (115.344, 3.510)   c01 (38.880, 7.830)    c02 (54.000, 9.990)
+c03 (102.384, 9.990)   c04 (23.760, 12.150)   c05 (130.464, 12.150)
+c06 (117.504, 22.950)  c07 (38.880, 25.110)   c08 (104.544, 25.110)
+c09 (56.160, 33.750)   c10 (102.384, 38.070)  c11 (132.624, 38.070)
+c12 (23.760, 40.230)   c13 (41.040, 51.030)   c14 (113.184, 51.030)
+c15 (56.160, 61.830)   c16 (130.464, 61.830)  c17 (100.224, 63.990)
+c18 (25.920, 66.150)   c19 (115.344, 76.950)  c20 (43.200, 79.110)
+c21 (25.920, 85.590)   c22 (132.624, 85.590)  c23 (58.860, 89.910)
+c24 (95.580, 89.910)   c25 (39.420, 92.070)   c26 (71.820, 92.070)
+c27 (117.180, 92.070)  c28 (9.180, 94.230)    c29 (130.464, 94.230)
+c30 (149.904, 100.710) c31 (24.300, 105.030)  c32 (55.728, 107.190)
+c33 (98.334, 107.190)  c34 (132.624, 107.190) c35 (7.020, 111.510)
+c36 (64.368, 111.510)  c37 (119.664, 120.150) c38 (35.100, 122.310)
+c39 (152.064, 122.310) c40 (15.660, 124.470)  c41 (96.174, 124.470)
+c42 (41.580, 126.630)  c43 (140.940, 126.630) c44 (61.020, 128.790)
+c45 (80.460, 130.950)  c46 (15.660, 133.110)  c47 (117.180, 133.110)
+====================== ====================== ======================
+
+``mte_top``:
+
+====================== ====================== ======================
+Cluster, centre (µm)   Cluster, centre (µm)   Cluster, centre (µm)
+====================== ====================== ======================
+c00 (35.424, 1.350)    c01 (145.584, 1.350)   c02 (234.144, 1.350)
+c03 (314.064, 1.350)   c04 (447.984, 1.350)   c05 (527.904, 1.350)
+c06 (597.024, 1.350)   c07 (672.624, 1.350)   c08 (365.796, 27.270)
+c09 (339.876, 46.710)  c10 (535.356, 57.510)  c11 (168.480, 63.990)
+c12 (354.996, 89.910)  c13 (3.024, 92.070)    c14 (698.112, 94.230)
+c15 (354.996, 143.910) c16 (528.876, 143.910) c17 (167.184, 146.070)
+c18 (597.024, 146.070) c19 (672.624, 146.070) c20 (296.784, 148.230)
+c21 (439.344, 148.230) c22 (5.184, 152.550)   c23 (121.824, 152.550)
+c24 (240.624, 152.550) c25 (333.504, 152.550) c26 (78.624, 154.710)
+c27 (3.024, 223.830)   c28 (342.036, 225.990) c29 (166.320, 230.310)
+c30 (333.504, 297.270) c31 (46.224, 299.430)  c32 (201.744, 299.430)
+c33 (283.824, 299.430) c34 (102.384, 301.590) c35 (240.624, 301.590)
+c36 (173.664, 303.750) c37 (3.024, 312.390)
+====================== ====================== ======================
+
+A metal-only change is a change list run by ``flow/eco_metal.tcl`` on a level's final database (``make eco-trial-<level>`` runs ``flow/<level>/eco_trial.txt``).
+The list makes new nets, cuts pins from their nets and connects pins to nets; the stage lifts the spares' dont_touch for the change, routes only the touched nets again, fills, and writes the database, DEF, netlist, GDS and SPEF into ``build/<level>/eco_trial/``.
+It stops if the list adds or removes a cell or if routing leaves a violation.
+
+A spare flip-flop joins a clock leaf as follows.
+Its ``CLK`` is cut from the tie net and connected to the output net of the nearest leaf buffer of its clock, its ``D`` to the new logic, and its ``QN`` to the loads.
+Its ``SE`` goes to the scan enable, and its ``SI`` takes a place in a chain between two neighbouring flip-flops of the same clock, so that the chain inverts once more.
+Sign-off then reports the flip-flop as a new sink of the clock tree, which the change's configuration lists under ``except`` of ``[frozen]`` with its reason, and times the new register's paths, the leaf's transition and the skew at its pin like any other.
+A change of function also leaves the ``logic`` item of ``[frozen]`` out, and gives ``files.synth`` the netlist synthesized from the changed RTL, which the equivalence check then compares.
+In the partition the views must be written again, and the top checked on them.
+No such change of a flip-flop has been run; the trial of release 1.2 used a spare buffer and a spare inverter pair (``runs/eco-trial-1.2.rst``).
+
 Acceptance reports
 ------------------
 

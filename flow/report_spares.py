@@ -2,12 +2,11 @@
 
 usage: python3 flow/report_spares.py --def LAYOUT.def --mix flow/BLOCK/spares.mix
            --lef A.lef [--lef B.lef ...] --reach-max UM
-           --area-min-percent P --area-max-percent P [--utilization-max P]
+           --area-min-percent P --area-max-percent P [--table FILE]
 
 Spares are named spare_c<NN>_<kind>_<index>, the cluster's tie cell
 spare_c<NN>_tie.  Cell area counts the placed cells without fill, taps and
-macros, spares included, as flow/report_area_by_kind.py does.  Utilization is
-that cell area over the area of the DEF's rows.
+macros, spares included, as flow/report_area_by_kind.py does.
 """
 import argparse
 import re
@@ -127,23 +126,6 @@ def check_cluster(members, expected):
     return problems
 
 
-def row_area(rows, sites):
-    area, problems = 0.0, []
-    for words in rows:
-        try:
-            site, across, down = words[2], int(words[7]), int(words[9])
-        except (IndexError, ValueError):
-            problems.append('ROW %s cannot be read' % (words[1] if len(words) > 1 else ''))
-            continue
-        if site not in sites:
-            problems.append('no size for site %s' % site)
-            continue
-        area += across * down * sites[site][0] * sites[site][1]
-    if not rows:
-        problems.append('no ROW lines in the DEF')
-    return area, problems
-
-
 def main():
     parser = argparse.ArgumentParser(description='Check the spare cell clusters of a final layout.')
     parser.add_argument('--def', dest='layout', required=True)
@@ -152,7 +134,7 @@ def main():
     parser.add_argument('--reach-max', type=float, required=True)
     parser.add_argument('--area-min-percent', type=float, required=True)
     parser.add_argument('--area-max-percent', type=float, required=True)
-    parser.add_argument('--utilization-max', type=float)
+    parser.add_argument('--table', help='writes the complete clusters as a table for the documents')
     options = parser.parse_args()
     reasons = []
 
@@ -280,20 +262,17 @@ def main():
         if not logic:
             reasons.append('no logic cells')
 
-    # utilization
-    if options.utilization_max is not None:
-        rows, problems = row_area(layout['rows'], sites)
-        reasons += problems
-        if rows > 0 and not problems:
-            utilization = 100.0 * cell_area / rows
-            print('utilization: %.2f percent of %.2f um2 of rows (allowed %g)'
-                  % (utilization, rows, options.utilization_max))
-            if utilization > options.utilization_max:
-                reasons.append('utilization %.2f percent over %g'
-                               % (utilization, options.utilization_max))
-        else:
-            print('utilization: not measured')
-            reasons.append('utilization not measured')
+    # cluster table, three clusters a line
+    if options.table and complete:
+        entries = ['c%s (%.3f, %.3f)' % (number, x, y)
+                   for number, (x, y) in sorted(complete.items(), key=lambda item: int(item[0]))]
+        width = max(len(entry) for entry in entries + ['Cluster, centre (µm)'])
+        rule = ' '.join(['=' * width] * 3)
+        with open(options.table, 'w') as table:
+            table.write(rule + '\n' + ' '.join(['Cluster, centre (µm)'.ljust(width)] * 3).rstrip() + '\n' + rule + '\n')
+            for start in range(0, len(entries), 3):
+                table.write(' '.join(entry.ljust(width) for entry in entries[start:start + 3]).rstrip() + '\n')
+            table.write(rule + '\n')
 
     if reasons:
         print('spares: failed (%s)' % '; '.join(dict.fromkeys(reasons)))
