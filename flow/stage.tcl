@@ -39,7 +39,11 @@ if {$stage eq "floorplan"} {
     read_verilog $root/build/$block/synth/synth.v
     link_design $block
 } else {
-    read_db $root/build/$block/$previous/$previous.odb
+    if {[info exists ::env(FLOW_START)]} {
+        read_db $::env(FLOW_START)
+    } else {
+        read_db $root/build/$block/$previous/$previous.odb
+    }
 }
 source $rc_file
 set_dont_use $dont_use

@@ -74,6 +74,7 @@ proc ungated_leaf_nets {block root} {
 # registers; hung on the leaf itself, its pins broke the clock slew limit
 set leaves [ungated_leaf_nets $block clk]
 set memories {}
+set fed {}
 foreach iterm $memory_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
@@ -105,6 +106,27 @@ dict for {memory pins} $memories {
     -buffer_name clkmem -net_name clkmem
   puts [format "memory clock: %s fed from %s, the input of %s, %.1f um away" \
     $memory [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  dict incr fed [$parent getName]
+}
+
+# the tree was built for 45 ps of slew without the memories, so a net that
+# their buffers now take beyond that gets a driver one size up; left as
+# built, such a net read 59 ps of clock slew at SS on the routed layout
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {net_name count} $fed {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+  if {$slew <= 45.0 || $size < 0 || $size == [llength $sizes] - 1} {
+    continue
+  }
+  replace_cell [$driver getName] [lindex $sizes [expr {$size + 1}]]
+  puts [format "memory clock: %s on %s at %.1f ps sized to %s" [$driver getName] $net_name $slew [lindex $sizes [expr {$size + 1}]]]
 }
 
 # the scan chains again, leaf by leaf (flow/scan_order.tcl)
