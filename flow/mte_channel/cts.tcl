@@ -109,25 +109,49 @@ dict for {memory pins} $memories {
   dict incr fed [$parent getName]
 }
 
-# the tree was built for 45 ps of slew without the memories, so a net that
-# their buffers now take beyond that gets a driver one size up; left as
-# built, such a net read 59 ps of clock slew at SS on the routed layout
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# the tree was built for 45 ps of slew without the memories, so their
+# buffers leave the net above the leaves for a copy of its driver, fed from
+# the same net; the memories keep their depth and the leaves their load.
+# Left on that net, they took it to 59 ps of clock slew at SS on the routed
+# layout; a driver one size up read 52.1 ps there with 945 hold buffers, and
+# the copy 51.7 ps with 839
+set copy 0
 dict for {net_name count} $fed {
-  set slew 0.0
-  foreach pin [get_pins -of_objects [get_nets $net_name]] {
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  set upper_net NULL
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      set upper_net [$pin getNet]
+    }
   }
-  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
-  set size [lsearch -exact $sizes [[$driver getMaster] getName]]
-  if {$slew <= 45.0 || $size < 0 || $size == [llength $sizes] - 1} {
+  if {$upper_net eq "NULL"} {
     continue
   }
-  replace_cell [$driver getName] [lindex $sizes [expr {$size + 1}]]
-  puts [format "memory clock: %s on %s at %.1f ps sized to %s" [$driver getName] $net_name $slew [lindex $sizes [expr {$size + 1}]]]
+  set twin [odb::dbInst_create $block [$driver getMaster] clkmem_branch_$copy]
+  set box [$driver getBBox]
+  $twin setOrient [$driver getOrient]
+  $twin setLocation [$box xMin] [$box yMin]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block clkmem_branch_$copy]
+  $twin_net setSigType CLOCK
+  foreach pin [$twin getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $upper_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $twin_net
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match clkmem* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+  }
+  puts "memory clock: [$twin getName] beside [$driver getName] takes the memory buffers off $net_name"
+  incr copy
 }
+global_connect
 
 # the scan chains again, leaf by leaf (flow/scan_order.tcl)
 source $::env(FLOW_ROOT)/flow/mte_channel/targets.tcl

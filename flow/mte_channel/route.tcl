@@ -29,12 +29,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# setup is kept at 60 ps where the repair reaches it; at 10 ps the routed
+# setup is kept at 110 ps where the repair reaches it; at 10 ps the routed
 # partition read 52 to 60 ps at SS, by where the placement left its longest
-# paths. Hold repair pads only the ends under its margin; by default it also
-# padded ends that met it narrowly, 392 buffers here for 19 ends under the
-# margin
-repair_timing -setup -setup_margin 60
+# paths, and at 60 ps the replay inputs into the scaler read 91 ps with the
+# spares in, which the top's replay links inherit through the views. Hold
+# repair pads only the ends under its margin; by default it also padded ends
+# that met it narrowly, 392 buffers here for 19 ends under the margin
+repair_timing -setup -setup_margin 110
 repair_timing -hold -hold_margin 10 -hold_missed_only
 global_route -start_incremental
 detailed_placement
