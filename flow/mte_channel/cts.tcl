@@ -133,7 +133,7 @@ dict for {net_name count} $fed {
   $twin setOrient [$driver getOrient]
   $twin setLocation [$box xMin] [$box yMin]
   $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block clkmem_branch_$copy]
+  set twin_net [odb::dbNet_create $block clknet_clkmem_branch_$copy]
   $twin_net setSigType CLOCK
   foreach pin [$twin getITerms] {
     if {[$pin isInputSignal]} {
