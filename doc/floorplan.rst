@@ -244,7 +244,7 @@ The plan covers every row: sites are added, greedily, until each 2 µm bin of th
 The clusters are placed firm, so that legalization moves the logic around them.
 Covering the rows rather than the placed logic keeps the cells that later stages add within reach (``runs/spares-1.2.rst``).
 
-On the layout built from commit 70baea4 (``runs/spares-1.2.rst``):
+On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``):
 
 ================================ =========== =================
 Figure                           Value       Target
@@ -252,10 +252,10 @@ Figure                           Value       Target
 clusters                         48          --
 spare cells                      672         --
 spare area                       81.88 µm²   --
-share of the cell area           1.93%       1% to 2%
+share of the cell area           1.94%       1% to 2%
 reach from any logic cell        17.55 µm    at most 20 µm
-utilization without the spares   52.8%       at most 53%
-utilization with the spares      53.2%       at most 54.0%
+utilization without the spares   52.6%       at most 53%
+utilization with the spares      53.0%       at most 54.0%
 ================================ =========== =================
 
 The 2% budget allows 49 clusters, and the flow stops at 48 (``flow/mte_channel/targets.tcl``).

@@ -248,7 +248,7 @@ M7 over the partitions is left almost wholly to the clock trunks, since the glob
 Spare cells
 -----------
 
-The top carries 38 clusters of spare cells in its own logic regions, channels and margins, never over a partition (``flow/spares.tcl``).
+The top carries 39 clusters of spare cells in its own logic regions, channels and margins, never over a partition (``flow/spares.tcl``).
 Its logic is mostly buffers (about 7,200 in release 1.1's final netlist), pipeline registers of the replay and hit links (2,799 scan flip-flops), inverters (1,946), and the adders of the totals (675 XOR2, 399 MAJ), so a fix there most likely re-drives or delays a link, adds a register stage, or changes a count or a select in the hub.
 
 ===== ============ ===== ======================================================================
@@ -273,21 +273,21 @@ Ties, names and holds are as in the partition (``doc/floorplan.rst``), and a clu
 The sites lie on the same lattice as in the partition, clear of taps and of the partitions' halos.
 The plan covers the top's placed logic after setup repair, since covering all of the margins and channels would take far more clusters than the budget: the reach starts at 26 µm and grows by 0.5 µm until 39 clusters suffice, and each cluster then moves within 12 µm to shorten its farthest reach.
 
-On the layout built from commit 70baea4 (``runs/spares-1.2.rst``):
+On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``):
 
 ========================= =========== ===============
 Figure                    Value       Target
 ========================= =========== ===============
-clusters                  38          --
-spare cells               456         --
-spare area                57.07 µm²   --
-share of the cell area    1.88%       1% to 2%
-reach from any logic cell 48.14 µm    at most 30 µm
+clusters                  39          --
+spare cells               468         --
+spare area                58.57 µm²   --
+share of the cell area    1.94%       1% to 2%
+reach from any logic cell 50.89 µm    at most 30 µm
 ========================= =========== ===============
 
 The reach is missed.
 The top's logic lies along about 4,400 µm of margins and channels, 6 to 36 µm wide, and repairs put buffers along all of them; a cover of release 1.1's final logic within 30 µm takes 71 clusters, about 3.4% of the cell area.
-Four placements were tried (``runs/spares-1.2.rst``), and the committed one reaches 48.1 µm within the budget.
+Four placements were tried (``runs/spares-1.2.rst``), and the committed one reaches 48.1 to 50.9 µm within the budget, by how the repairs place the top's buffers.
 
 Checks
 ------

@@ -224,13 +224,13 @@ Every cluster of a level holds the same cells, which ``flow/<level>/spares.mix``
 Level           Clusters Cells Cells of one cluster
 =============== ======== ===== ==============================================================================================
 ``mte_channel`` 48       14    2 INVx2, 2 BUFx4f, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO21x1, XOR2x2, XNOR2x2, AO22x1, SDFHx1, TIELOx1
-``mte_top``     38       12    2 INVx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, XNOR2x2, AO22x1, SDFHx1, TIELOx1
+``mte_top``     39       12    2 INVx2, BUFx4f, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, XNOR2x2, AO22x1, SDFHx1, TIELOx1
 =============== ======== ===== ==============================================================================================
 
 A cell is named ``spare_cNN_<kind>_<index>``, with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao21``, ``xor2``, ``xnor2``, ``sel2`` and ``dff``, and each cluster's tie cell is ``spare_cNN_tie`` on net ``spare_cNN_lo``.
 All inputs are on that net, all outputs are open, and every spare is dont_touch and placed firm.
 A cluster stands in two rows, and the tables give the centre of each cluster in the level's own coordinates.
-They are written by ``flow/report_spares.py --table`` from the final DEFs of the layouts built from commit 70baea4.
+They are written by ``flow/report_spares.py --table`` from the final DEFs of the layouts built from commit 0e5cb9f.
 
 ``mte_channel``:
 
@@ -260,19 +260,19 @@ c45 (80.460, 130.950)  c46 (15.660, 133.110)  c47 (117.180, 133.110)
 ====================== ====================== ======================
 Cluster, centre (µm)   Cluster, centre (µm)   Cluster, centre (µm)
 ====================== ====================== ======================
-c00 (35.424, 1.350)    c01 (145.584, 1.350)   c02 (234.144, 1.350)
-c03 (314.064, 1.350)   c04 (447.984, 1.350)   c05 (527.904, 1.350)
-c06 (597.024, 1.350)   c07 (672.624, 1.350)   c08 (365.796, 27.270)
-c09 (339.876, 46.710)  c10 (535.356, 57.510)  c11 (168.480, 63.990)
-c12 (354.996, 89.910)  c13 (3.024, 92.070)    c14 (698.112, 94.230)
-c15 (354.996, 143.910) c16 (528.876, 143.910) c17 (167.184, 146.070)
-c18 (597.024, 146.070) c19 (672.624, 146.070) c20 (296.784, 148.230)
-c21 (439.344, 148.230) c22 (5.184, 152.550)   c23 (121.824, 152.550)
-c24 (240.624, 152.550) c25 (333.504, 152.550) c26 (78.624, 154.710)
-c27 (3.024, 223.830)   c28 (342.036, 225.990) c29 (166.320, 230.310)
-c30 (333.504, 297.270) c31 (46.224, 299.430)  c32 (201.744, 299.430)
-c33 (283.824, 299.430) c34 (102.384, 301.590) c35 (240.624, 301.590)
-c36 (173.664, 303.750) c37 (3.024, 312.390)
+c00 (85.104, 1.350)    c01 (266.544, 1.350)   c02 (339.984, 1.350)
+c03 (391.824, 1.350)   c04 (480.384, 1.350)   c05 (560.304, 1.350)
+c06 (663.984, 1.350)   c07 (173.664, 3.510)   c08 (3.024, 22.950)
+c09 (346.356, 44.550)  c10 (365.796, 44.550)  c11 (531.036, 44.550)
+c12 (168.480, 66.150)  c13 (344.196, 85.590)  c14 (698.112, 92.070)
+c15 (3.024, 98.550)    c16 (528.876, 143.910) c17 (18.144, 146.070)
+c18 (78.624, 146.070)  c19 (177.984, 146.070) c20 (327.024, 146.070)
+c21 (365.904, 146.070) c22 (447.984, 146.070) c23 (614.304, 146.070)
+c24 (683.424, 146.070) c25 (566.784, 148.230) c26 (253.584, 150.390)
+c27 (121.824, 154.710) c28 (337.824, 154.710) c29 (3.024, 200.070)
+c30 (166.320, 217.350) c31 (337.716, 221.670) c32 (339.876, 282.150)
+c33 (5.184, 297.270)   c34 (231.984, 297.270) c35 (87.264, 299.430)
+c36 (167.184, 299.430) c37 (292.464, 303.750) c38 (172.800, 310.230)
 ====================== ====================== ======================
 
 A metal-only change is a change list run by ``flow/eco_metal.tcl`` on a level's final database (``make eco-trial-<level>`` runs ``flow/<level>/eco_trial.txt``).

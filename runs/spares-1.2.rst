@@ -41,10 +41,11 @@ Its plan reached every bin within 18.0 µm with 48 clusters, and 17.2 µm after 
     reach: 17.55 um (allowed 20), from rebuffer96 at (39.83, 109.48) to cluster c38 at (35.10, 122.31)
     spares: passed
 
-The targets check reads 52.8% without the spares, against the specification's 53%, and 53.2% with them::
+The targets check read 52.8% without the spares, against the specification's 53%, and 53.2% with them.
+The clock and route-stage changes that followed (commits 064c37c and 0e5cb9f, ``doc/floorplan.rst``) kept the placement, and on their layout the same clusters hold 1.94% of 4,219.67 µm² with the same reach, and the targets check reads::
 
-    PASS  utilization 52.8% without spares (cells and taps 4255, macros 6554, core 20480 um2), at most 53%
-    PASS  utilization 53.2% with 81.9 um2 of spares, at most 54%
+    PASS  utilization 52.6% without spares (cells and taps 4224, macros 6554, core 20480 um2), at most 53%
+    PASS  utilization 53.0% with 81.9 um2 of spares, at most 54%
 
 Top
 ---
@@ -58,10 +59,11 @@ Run Placement of the clusters                                Clusters Area (µm�
 2   two rows, after global placement, in the regions' groups 39       --         --    69.0 µm
 3   two rows, after setup repair                             39       58.58      1.94% 48.92 µm
 4   as 3, on sites clear of taps, held firm                  38       57.07      1.88% 48.14 µm
+5   as 4, with the partition's views of commit 0e5cb9f       39       58.57      1.94% 50.89 µm
 === ======================================================== ======== ========== ===== =========
 
 Run 2 was read on its placed layout only, from a scratch run of the place stage.
-Run 4 is the flow as committed.
+Runs 4 and 5 are the flow as committed, on the partition's views before and after its clock and route-stage changes.
 
 In run 1 the one-row cluster, 5.562 µm wide, fitted none of the 6 µm margins, and the clusters planned in the hub and the replay and hit stages were pushed out of them by legalization, since a placement region keeps every cell outside its group away.
 Run 2 put each cluster in two rows, 2.808 µm wide, and added a cluster inside a region to that region's group, which kept three clusters in the hub.
@@ -71,15 +73,13 @@ Runs 3 and 4 plan after setup repair, and the farthest cell of run 4 is ``rebuff
 The reach target of the top is missed.
 The top's own logic stretches along about 4,400 µm of margins and channels, 6 to 36 µm wide, and repairs place buffers along all of them.
 A greedy cover of the logic of release 1.1's final layout needs 71 clusters for a reach of 30 µm, about 107 µm² or 3.4% of the cell area, and 43 clusters for 44 µm.
-Within the 2% budget the flow reaches 48.1 µm.
+Within the 2% budget the flow reaches 48.1 to 50.9 µm, by where the repairs leave the top's buffers; run 5 reads::
 
-::
-
-    clusters: 38, complete: 38
-    spare cells: 456, spare area: 57.07 um2
-    cell area: 3029.13 um2, spares 1.88 percent of it (allowed 1 to 2)
-    reach: 48.14 um (allowed 30), from rebuffer6024 at (400.52, 0.68) to cluster c04 at (447.98, 1.35)
-    spares: failed (reach 48.14 um over 30)
+    clusters: 39, complete: 39
+    spare cells: 468, spare area: 58.57 um2
+    cell area: 3026.36 um2, spares 1.94 percent of it (allowed 1 to 2)
+    reach: 50.89 um (allowed 30), from rebuffer4504 at (526.99, 94.91) to cluster c16 at (528.88, 143.91)
+    spares: failed (reach 50.89 um over 30)
 
 Checks shown failing
 --------------------
