@@ -1,19 +1,19 @@
 name,figure,value
 mte_channel,bench_latency_cycles,13
 mte_channel,bench_window_cycles,64
-mte_channel,cell_area_um2,4161.13
+mte_channel,cell_area_um2,4219.67
 mte_channel,core_area_um2,20480.1
 mte_channel,die_area_um2,21738
 mte_channel,excepted_endpoints,780
 mte_channel,exceptions,10
-mte_channel,hold_slack_ns,0.00801
+mte_channel,hold_slack_ns,0.009672
 mte_channel,max_delays_ns,1
 mte_channel,period_ns,1
-mte_channel,power_mw,57.6275
-mte_channel,setup_slack_ns,0.111498
+mte_channel,power_mw,57.6521
+mte_channel,setup_slack_ns,0.132538
 mte_channel,synth_cells,24043
 mte_channel,timed_endpoints,21846
-mte_channel,wire_length_um,201299
+mte_channel,wire_length_um,202799
 mte_top,bench_access_ring_cycles,14
 mte_top,bench_fail_latency_cycles,17
 mte_top,bench_window_cycles,64

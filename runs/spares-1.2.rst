@@ -81,6 +81,8 @@ Within the 2% budget the flow reaches 48.1 to 50.9 µm, by where the repairs lea
     reach: 50.89 um (allowed 30), from rebuffer4504 at (526.99, 94.91) to cluster c16 at (528.88, 143.91)
     spares: failed (reach 50.89 um over 30)
 
+Pictures of the final layouts of commit 0e5cb9f, at 0.33 and 1.1 µm a pixel (``flow/picture.tcl``), are ``runs/pictures/mte_channel_spares-1.2.png`` and ``runs/pictures/mte_top_spares-1.2.png``; a cluster is too small to pick out at that scale.
+
 Checks shown failing
 --------------------
 
