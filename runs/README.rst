@@ -272,5 +272,39 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``spares-1.2.rst``
+     - 0e5cb9f
+     - mte_channel
+     - sign-off with 48 spare clusters, PASS
+     - +133
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 28,876
+     - 10,860
+   * - ``spares-1.2.rst``
+     - 0e5cb9f
+     - mte_top
+     - sign-off with 39 spare clusters, PASS
+     - +122
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,988 and 8 partitions
+     - 177,312
+   * - ``spares-1.2.rst``
+     - 0e5cb9f
+     - both
+     - own checks; the top's spare reach and hold buffers missed
+     - +127 flat
+     - 0
+     - +9.3 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures under ``pictures/`` are the final layouts of both levels of the clean-checkout run of the release commit 8400e74, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures ``pictures/*_final.png`` are the final layouts of both levels of the clean-checkout run of the release commit 8400e74, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures ``pictures/*_spares-1.2.png`` are the final layouts of commit 0e5cb9f, drawn by ``flow/picture.tcl`` at 0.33 and 1.1 µm a pixel with nothing hidden.

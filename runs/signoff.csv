@@ -17,16 +17,16 @@ mte_channel,wire_length_um,202799
 mte_top,bench_access_ring_cycles,14
 mte_top,bench_fail_latency_cycles,17
 mte_top,bench_window_cycles,64
-mte_top,cell_area_um2,2976.8
+mte_top,cell_area_um2,3026.36
 mte_top,core_area_um2,314473
 mte_top,die_area_um2,315715
 mte_top,excepted_endpoints,340
 mte_top,exceptions,14
-mte_top,hold_slack_ns,0.007296
+mte_top,hold_slack_ns,0.008925
 mte_top,max_delays_ns,1
 mte_top,period_ns,1
-mte_top,power_mw,468.734
-mte_top,setup_slack_ns,0.125324
-mte_top,synth_cells,10418
+mte_top,power_mw,469.006
+mte_top,setup_slack_ns,0.121749
+mte_top,synth_cells,10454
 mte_top,timed_endpoints,12614
-mte_top,wire_length_um,340561
+mte_top,wire_length_um,342123

@@ -81,6 +81,31 @@ Within the 2% budget the flow reaches 48.1 to 50.9 µm, by where the repairs lea
     reach: 50.89 um (allowed 30), from rebuffer4504 at (526.99, 94.91) to cluster c16 at (528.88, 143.91)
     spares: failed (reach 50.89 um over 30)
 
+Sign-off of the layouts of commit 0e5cb9f
+-----------------------------------------
+
+Both levels were run whole with ``--record`` at twelve jobs on the layouts built at eight threads, and the project's own checks ran on the same layouts (``make -k own-checks``, the proof of the partition's final netlist and the hold-buffer reports)::
+
+    SIGNOFF PASS mte_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mte_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+====================================== ================== ==================
+Figure                                 ``mte_channel``    ``mte_top``
+====================================== ================== ==================
+setup at SS, sign-off                  +132.5 ps          +121.7 ps
+hold at FF and TT, sign-off            +9.7 and +16.6 ps  +8.9 and +15.1 ps
+worst clock slew at SS, own report     51.8 ps            46.6 ps
+hold buffers, make hold-buffers        839                841
+flat timing at SS, setup               --                 +126.5 ps
+flat timing at FF, hold                --                 +9.3 ps
+====================================== ================== ==================
+
+Every own check passed but the top's spare reach; the scan shift ran through every chain with the 48 and 39 tied spare flops off them, and the equivalence job proved the partition's final netlist, spares included, equal to its RTL.
+The partition's spares first tripped two things at their cause.
+Its memory clock buffers, which hang on the nets above the clock leaves, took one such net to 59.0 ps of clock slew at SS once the spares had moved the tree, and they now hang on a copy of that net's driver.
+The replay inputs into the scaler then read 91 ps of setup in the partition's own report, which the top inherited through the views (+85.8 ps at SS in sign-off), and the partition's route stage now keeps 110 ps of setup in place of 60.
+A sign-off run in between failed its netlist readers, since the copy's net and cell had one name; the net was renamed.
+
 Pictures of the final layouts of commit 0e5cb9f, at 0.33 and 1.1 µm a pixel (``flow/picture.tcl``), are ``runs/pictures/mte_channel_spares-1.2.png`` and ``runs/pictures/mte_top_spares-1.2.png``; a cluster is too small to pick out at that scale.
 
 Checks shown failing
