@@ -274,4 +274,4 @@ Checks
 ------
 
 ``flow/check_floorplan.tcl`` reads a layout of the partition with the kit and holds it to the numbers in ``flow/mte_channel/targets.tcl``.
-It checks the outline and a utilization between 50% and 56%, the count, orientation and grid of the macros, that no cell lies within a keep-out, the edge of every pin, the routing layers of the flow and of the layout, and that each chain runs from its input to its output port on one clock, past every flop, and keeps each synchronizer's stages together.
+It checks the outline and a utilization between 50% and 56%, the count, orientation and grid of the macros, that no cell lies within a keep-out, the edge of every pin, the routing layers of the flow and of the layout, and that each chain runs from its input to its output port on one clock, past every flop but the spare flops, whose clock, enable and scan input must be tied, and keeps each synchronizer's stages together.

@@ -379,12 +379,38 @@ proc fed_flops {first} {
   return [lsort -unique $found]
 }
 
-set flops {}
-foreach inst [$design getInsts] {
-  if {[is_flop $inst]} {
-    dict set flops [$inst getName] [clock_root [$inst findITerm CLK]]
+# spare flops stay off the chains, with clock, enable and scan input tied
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
   }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
+set flops {}
+set spares 0
+set untied {}
+foreach inst [$design getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  if {[string match spare_c* [$inst getName]]} {
+    incr spares
+    foreach pin {CLK SE SI} {
+      if {![tied [$inst findITerm $pin]]} {
+        lappend untied [$inst getName]/$pin
+      }
+    }
+    continue
+  }
+  dict set flops [$inst getName] [clock_root [$inst findITerm CLK]]
+}
+verdict [expr {[llength $untied] == 0}] "$spares spare flops off the chains, [llength $untied] of their clock, enable and scan pins untied [lrange $untied 0 2]"
 set on_chain {}
 foreach {index clock} $target(chains) {
   set port [$design findBTerm "scan_in\[$index\]"]

@@ -122,3 +122,8 @@ On hand-made layouts the check also failed for a cluster without its flop, a cel
 The scan check fails where a spare flop is not tied: in a copy of the partition's final netlist with the scan input of ``spare_c00_dff_0`` on ``scan_en``::
 
     scan chains: mte_channel: spare flop spare_c00_dff_0 has SI not tied
+
+The floorplan check of the placed partition, which CI runs, first failed on the spares (``4848 of 4896 flops on a chain``), and now holds the spare flops off the chains only where their clock, enable and scan input are tied.
+With the scan input of ``spare_c00_dff_0`` moved onto ``scan_en`` in a copy of the placed DEF, it fails::
+
+    FAIL  48 spare flops off the chains, 1 of their clock, enable and scan pins untied spare_c00_dff_0/SI
