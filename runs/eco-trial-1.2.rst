@@ -43,3 +43,26 @@ Level           Corner Setup, before Setup, after Hold, before  Hold, after
 
 The worst slack of each level did not move: the partition read +126.4 ps of setup and +28.2 ps of hold at SS and +10.3 ps of hold at FF before and after, and the top +112.4 ps, +21.2 ps and +10.1 ps.
 The stage took 28 s for the partition and 108 s for the top, GDS included, at three threads beside a sign-off run; the top's detailed route of the four nets took 23 s of it.
+
+Sign-off
+--------
+
+The partition's trial was signed off whole with ``--record``, which wrote its row of ``runs/signoff.csv``; the top's trial has so far run only the ``lock`` and ``frozen`` checks, on its own output folder::
+
+    SIGNOFF PASS mte_channel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       8 of 8 items passed, 107 s      (mte_top_eco, --only frozen,lock)
+
+======================== =============== ===================
+Figure of ``[frozen]``   ``mte_channel`` ``mte_top``
+======================== =============== ===================
+cells_added              0               0
+cells_removed            0               0
+cells_resized            0               0
+cells_moved              0               0
+nets_rerouted            3               4
+======================== =============== ===================
+
+The rerouted nets are the register's output net, the new net or nets behind the spares, and the cluster's tie net, which lost the spare's input pins; no neighbour's wiring changed.
+In the partition's trial sign-off read +132.5 ps of setup at SS and +9.7 and +16.6 ps of hold at FF and TT, as on the final layout.
+An earlier whole run of the partition's trial, on the layout before the partition's clock and route-stage changes, passed every check but ``record``, since the configuration had no row yet.
+The top's trial still needs its whole run, and both trials run again on the layouts of the release commit.

@@ -14,6 +14,21 @@ mte_channel,setup_slack_ns,0.132538
 mte_channel,synth_cells,24043
 mte_channel,timed_endpoints,21846
 mte_channel,wire_length_um,202799
+mte_channel_eco,bench_latency_cycles,13
+mte_channel_eco,bench_window_cycles,64
+mte_channel_eco,cell_area_um2,4219.67
+mte_channel_eco,core_area_um2,20480.1
+mte_channel_eco,die_area_um2,21738
+mte_channel_eco,excepted_endpoints,780
+mte_channel_eco,exceptions,10
+mte_channel_eco,hold_slack_ns,0.009672
+mte_channel_eco,max_delays_ns,1
+mte_channel_eco,period_ns,1
+mte_channel_eco,power_mw,57.6521
+mte_channel_eco,setup_slack_ns,0.132538
+mte_channel_eco,synth_cells,24043
+mte_channel_eco,timed_endpoints,21846
+mte_channel_eco,wire_length_um,202800
 mte_top,bench_access_ring_cycles,14
 mte_top,bench_fail_latency_cycles,17
 mte_top,bench_window_cycles,64
