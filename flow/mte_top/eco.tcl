@@ -27,4 +27,12 @@ global_route -end_incremental
 detailed_route_checked $out -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -verbose 1
 check_isolated_outputs $design
 
+# hold buffers that the extracted wires show to be more than needed
+# (flow/hold_recovery.tcl), before the repair on extracted wires
+source $root/flow/hold_recovery.tcl
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/recovery.spef
+read_spef $out/recovery.spef
+recover_hold_buffers $out $eco_hold_margin 2.0 $eco_top_layer
+
 source $root/flow/eco.tcl
