@@ -5,6 +5,8 @@ SHELL := /bin/bash
 BLOCKS := mte_channel mte_top
 LAYOUT_STAGES := floorplan place cts route eco final
 THREADS ?= 4
+# jobs of a sign-off run, which may take all cores while it runs alone
+SIGNOFF_JOBS ?= $(THREADS)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 KIT := build/kit
@@ -16,8 +18,8 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 # later steps follow content, not dates
 define update_stamp
 @mkdir -p $(dir $(1))
-@sha256sum $(2) | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@new=$(1).new.$$$$; sha256sum $(2) | sha256sum > $$new; \
+  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: all kit ci clean pictures FORCE
@@ -50,6 +52,7 @@ $(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/clock_tree.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).route $(STAMPS)/$(block).eco): flow/routing.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).final): flow/wires.tcl
 $(STAMPS)/mte_top.cts $(STAMPS)/mte_top.eco $(STAMPS)/mte_top.final: flow/ports.tcl
+$(STAMPS)/mte_top.eco: flow/hold_recovery.tcl
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).cts): flow/scan_order.tcl
 $(foreach block,$(BLOCKS),$(eval $(foreach stage,place cts route final,$(STAMPS)/$(block).$(stage)): flow/$(block)/targets.tcl))
 $(foreach block,$(BLOCKS),$(STAMPS)/$(block).place): $(STAMPS)/%.place: flow/spares.tcl flow/%/spares.mix
@@ -66,7 +69,7 @@ early-$(1): $(KIT)/kit.sha256 build/$(1)/synth/synth.v
 .PHONY: signoff-$(1) check-$(1)
 signoff-$(1): $(KIT)/kit.sha256
 	$(if $(filter mte_top,$(1)),$(PYTHON) flow/power_sources.py --check --bumps build/mte_top/floorplan/bumps.toml --settings signoff/mte_top.common.toml)
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 check-$(1): build/$(1)/place/place.odb
 	FLOW_BLOCK=$(1) FLOW_ROOT=$(CURDIR) FLOW_KIT=$(KIT) openroad -exit -no_init flow/check_floorplan.tcl
@@ -147,7 +150,7 @@ build/mte_top/eco_trial/eco_trial.gds: build/mte_top/eco_trial/eco_trial.odb bui
 	    -rd block_files=build/mte_channel/final/final.gds -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
 
 $(foreach block,$(BLOCKS),eco-signoff-$(block)): eco-signoff-%: eco-trial-% $(KIT)/kit.sha256
-	signoff run signoff/$*_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # pictures
 PICTURES := $(foreach block,$(BLOCKS),$(foreach stage,$(LAYOUT_STAGES),$(wildcard build/$(block)/$(stage)/$(stage).def)))
@@ -243,14 +246,21 @@ flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CH
 # then the project's own checks and the proof of the partition's final netlist
 # against its RTL; every step runs, and any failure fails the target
 .PHONY: signoff handoff
+# The own checks, the proof and the hold-buffer reports only read the layouts,
+# so they run beside the top's sign-off, on OWN_THREADS threads
+OWN_THREADS ?= 4
 signoff:
 	@failed=0; \
 	$(MAKE) gds-mte_channel views-mte_channel gds-mte_top views-mte_top || failed=1; \
 	$(MAKE) signoff-mte_channel || failed=1; \
+	( own=0; \
+	  $(MAKE) -k own-checks THREADS=$(OWN_THREADS) || own=1; \
+	  $(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/final/final.v THREADS=$(OWN_THREADS) || own=1; \
+	  $(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top THREADS=$(OWN_THREADS) || own=1; \
+	  exit $$own ) > build/own-checks.log 2>&1 & own_checks=$$!; \
 	$(MAKE) signoff-mte_top || failed=1; \
-	$(MAKE) -k own-checks || failed=1; \
-	$(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/final/final.v || failed=1; \
-	$(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top || failed=1; \
+	wait $$own_checks || failed=1; \
+	cat build/own-checks.log; \
 	exit $$failed
 
 # hand-off of both levels from the layouts and views that the rules above
