@@ -244,7 +244,7 @@ The plan covers every row: sites are added, greedily, until each 2 µm bin of th
 The clusters are placed firm, so that legalization moves the logic around them.
 Covering the rows rather than the placed logic keeps the cells that later stages add within reach (``runs/spares-1.2.rst``).
 
-On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``):
+On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``), and the same on release 1.2, commit 5b07549 (``runs/release-1.2.rst``):
 
 ================================ =========== =================
 Figure                           Value       Target

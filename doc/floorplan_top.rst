@@ -273,7 +273,7 @@ Ties, names and holds are as in the partition (``doc/floorplan.rst``), and a clu
 The sites lie on the same lattice as in the partition, clear of taps and of the partitions' halos.
 The plan covers the top's placed logic after setup repair, since covering all of the margins and channels would take far more clusters than the budget: the reach starts at 26 µm and grows by 0.5 µm until 39 clusters suffice, and each cluster then moves within 12 µm to shorten its farthest reach.
 
-On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``):
+On the layout built from commit 0e5cb9f (``runs/spares-1.2.rst``), and the same on release 1.2, commit 5b07549 (``runs/release-1.2.rst``):
 
 ========================= =========== ===============
 Figure                    Value       Target

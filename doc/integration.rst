@@ -3,7 +3,7 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the clean-checkout run of the release commit 8400e74 (``runs/release-1.1.rst``), and each names the file under that run's ``build/`` that gives it.
+Figures are from the clean-checkout run of the release commit 5b07549 (``runs/release-1.2.rst``), and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -69,9 +69,9 @@ replay link, channels 0 and 1                notch, south M5    x = 348.000 to 3
 replay link, channel 2                       notch, south M5    x = 436.464 to 445.320        24
 replay link, channel 3                       notch, south M5    x = 605.664 to 614.520        24
 replay link, channels 4, 5, 7, 6 (upwards)   notch, west  M4    y = 279.504 to 320.616        96
-``core_rst_n``, ``ring_rst_n``, ``ring_clk`` south        M5    x = 300.636, 343.260, 356.316 3
+``core_rst_n``, ``ring_rst_n``, ``ring_clk`` south        M5    x = 300.252, 344.028, 357.084 3
 ``trig_hit``, ``trig_fail``                  south        M5    x = 306.768 to 309.864        9
-``ring_req_*``, ``ring_rsp_*``               south        M5    x = 322.128 to 355.560        87
+``ring_req_*``, ``ring_rsp_*``               south        M5    x = 322.896 to 356.328        87
 ``scan_en``, ``scan_in``, ``scan_out``       south        M5    x = 298.320 to 402.408        37
 ``VDD``, ``VSS``                             top          M9    117 and 118 straps            2
 ============================================ ============ ===== ============================= =====
@@ -88,12 +88,12 @@ The table gives the clock insertion delay from each clock pin of the top to its 
 ====== ============ ====================== =============================
 Corner Clock        Insertion in view (ps) Arrival at the reference (ps)
 ====== ============ ====================== =============================
-SS     ``clk``      409.9 to 466.3         419.6 early, 500.0 late
-SS     ``ring_clk`` 472.9 to 546.0         481.2 early, 571.6 late
-TT     ``clk``      316.6 to 357.5         320.4 early, 381.5 late
-TT     ``ring_clk`` 366.1 to 423.3         369.2 early, 437.9 late
-FF     ``clk``      263.7 to 297.3         264.1 early, 313.5 late
-FF     ``ring_clk`` 305.0 to 353.2         304.5 early, 360.0 late
+SS     ``clk``      398.4 to 460.5         414.2 early, 495.7 late
+SS     ``ring_clk`` 479.6 to 541.4         506.4 early, 603.5 late
+TT     ``clk``      306.3 to 355.6         316.5 early, 376.6 late
+TT     ``ring_clk`` 371.4 to 417.1         388.8 early, 461.7 late
+FF     ``clk``      254.0 to 297.1         260.5 early, 308.7 late
+FF     ``ring_clk`` 310.1 to 349.0         321.1 early, 380.2 late
 ====== ============ ====================== =============================
 
 The insertion grows by about 26 ps at SS, 20 ps at TT and 15 ps at FF over the range of input transition that the view's tables cover.
@@ -105,22 +105,22 @@ The port budgets are those of the specification (``doc/constraints.rst``), with 
 They count from the reference arrival above, so a chip that times the block with its Liberty view adds the late arrival to each maximum input delay and the early arrival to each minimum input delay, and subtracts them from the output delays.
 The kit's cell derates must be applied to the view's cell as to every other cell, because the view's clock-to-output arcs are not derated.
 Without them the outputs read 52 to 75 ps more setup slack and 26 to 39 ps more hold slack at SS than the layout.
-These two ranges were measured on the views before the clean-checkout run of b511e1a, and no later run, the release runs of 1.0 and 1.1 included, repeated that comparison.
+These two ranges were measured on the views before the clean-checkout run of b511e1a, and no later run, the release runs of 1.0, 1.1 and 1.2 included, repeated that comparison.
 
 The worst slacks that the Liberty views give in ``func`` mode with these budgets are below (``build/handoff/mte_top/checks/view_func_<corner>.txt``).
 
 ================================================== ======== ======== ======= ======== ======= ======== =======
 Ports                                              Budget   Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
 ================================================== ======== ======== ======= ======== ======= ======== =======
-``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   156.3    26.5    280.2    17.4    344.0    10.9
-``replay_ready``                                   400 out  350.6    84.2    415.2    56.9    449.0    40.5
-``trig_hit``, ``trig_fail``                        500 out  200.0    155.5   268.3    117.7   307.0    93.0
-``ring_req_*`` inputs                              4500 in  4891.1   39.5    5059.4   21.6    5151.0   10.0
-``ring_req_ready``, ``ring_rsp_*``                 4500 out 5227.7   121.1   5300.6   83.3    5341.6   61.8
-``scan_in``, even bits (``clk``)                   400 in   141.2    66.7    244.9    39.6    302.2    25.1
-``scan_out``, even bits                            400 out  226.8    203.4   306.2    156.4   349.3    126.5
-``scan_in``, odd bits (``ring_clk``)               4500 in  4773.6   42.1    4971.1   23.5    5081.4   12.0
-``scan_out``, odd bits                             4500 out 4898.9   156.7   5041.7   109.5   5120.5   82.9
+``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   150.8    19.1    265.6    13.1    328.3    10.0
+``replay_ready``                                   400 out  382.5    86.9    441.3    60.1    475.3    43.7
+``trig_hit``, ``trig_fail``                        500 out  202.1    145.1   269.4    102.0   307.7    76.8
+``ring_req_*`` inputs                              4500 in  4840.0   33.6    5020.2   19.0    5119.4   10.8
+``ring_req_ready``, ``ring_rsp_*``                 4500 out 5221.7   121.8   5295.4   83.5    5337.1   61.3
+``scan_in``, even bits (``clk``)                   400 in   133.7    44.4    243.3    23.6    304.6    11.4
+``scan_out``, even bits                            400 out  171.1    237.3   268.1    175.3   324.0    138.6
+``scan_in``, odd bits (``ring_clk``)               4500 in  4777.7   40.1    4967.9   23.1    5072.8   10.9
+``scan_out``, odd bits                             4500 out 4976.8   157.0   5093.9   109.2   5160.0   82.0
 ================================================== ======== ======== ======= ======== ======= ======== =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
@@ -132,9 +132,9 @@ The view may read at most 5 ps more slack than the layout and at most 15 ps less
 The view is a table model, so its arcs interpolate over input transition and load and see each port's net as a lumped load, which the tables' steps bound to a few ps either way; 5 ps allows for that.
 The view also merges the paths behind each pin into one arc and gives no credit for clock reconvergence pessimism, both of which can only lower its slack.
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
-On the layout of release 1.0, the worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); no other port path, and no path of release 1.1, was read for it.
+On the layout of release 1.0, the worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); no other port path, and no path of releases 1.1 and 1.2, was read for it.
 
-In the release run the check passes in all six sessions at the top, with every slack of the view within -6.31 and +0.19 ps of the layout's: -6.27 to +0.16 ps at SS, -6.30 to +0.11 ps at TT and -6.20 to +0.19 ps at FF in ``func``, and -6.29 to +0.16, -6.31 to +0.12 and -6.18 to +0.19 ps in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
+In the release run the check passes in all six sessions at the top, with every slack of the view within -7.02 and +0.21 ps of the layout's: -7.02 to +0.21 ps at SS, -6.36 to +0.21 ps at TT and -6.38 to +0.08 ps at FF in ``func``, and the same in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
 All 648 slacks are compared in every session.
 Before release 1.0 the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
 The router's model writer had added 9 to 20 ps to the setup arcs of the three inputs whose paths pass a gate that also reads an output port's net (``replay_valid[0]`` and ``[1]`` through ``replay_ready[0]`` and ``[1]``, ``ring_req_valid`` through ``ring_req_ready``).
@@ -142,7 +142,7 @@ Since release 1.0 the top's eco stage gives each such output a buffer of its own
 Every output port's net now joins its driver to the port alone.
 
 The partition's views are read back in the same way and within the same bounds (``build/handoff/mte_channel/checks/view_<mode>_<corner>.txt``).
-In the release run the partition passes in all six sessions, within -4.72 and +0.17 ps: -4.70 to +0.17 ps at SS, -3.19 to +0.14 ps at TT and -2.71 to +0.12 ps at FF in ``func`` with 394 slacks compared, and -4.72 to +0.10, -3.22 to +0.17 and -2.73 to +0.12 ps in ``shift`` with 392, since the layout's own session leaves two scan slacks untimed there.
+In the release run the partition passes in all six sessions, within -5.14 and +0.13 ps: -5.14 to +0.12 ps at SS, -2.44 to +0.09 ps at TT and -3.55 to +0.13 ps at FF in ``func`` with 394 slacks compared, and -5.13 to +0.11, -2.44 to +0.10 and -3.55 to +0.12 ps in ``shift`` with 392, since the layout's own session leaves two scan slacks untimed there.
 From release 1.1 both levels give every switching input a buffer of its own, and synthesis and the repairs leave out the full adder, whose carry-to-sum arc the model writer drops; before these, an inverter that repair had sized up at ``replay_data[10]`` gave the partition's view 6.58 ps of setup optimism, past the 5 ps bound (``runs/partition-view-read-back.rst``).
 The partition's 28 outputs whose nets also feed its logic in the release run's final DEF, 27 ``hit_mask`` bits and ``hit_valid``, read within the bounds.
 
@@ -155,10 +155,10 @@ Power is that of the workload run of the recording sign-off of each level (``tes
 ==================================== ======== =============================================================================
 Item                                 Value    Source
 ==================================== ======== =============================================================================
-power of the top, ``VDD``            468.7 mW ``build/signoff/mte_top/report.json``, ``power_mw``
-of which the eight partitions        461.0 mW 8 x 57.63 mW, ``build/signoff/mte_channel/report.json``
+power of the top, ``VDD``            469.0 mW ``build/signoff/mte_top/report.json``, ``power_mw``
+of which the eight partitions        461.2 mW 8 x 57.65 mW, ``build/signoff/mte_channel/report.json``
 of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.limits.toml``
-of which the top's own cells         7.7 mW   the difference
+of which the top's own cells         7.8 mW   the difference
 current into ``VDD``, out of ``VSS`` 670 mA   power of the top at 0.70 V
 ==================================== ======== =============================================================================
 
@@ -173,7 +173,7 @@ The drop budget of 2.5% of the supply is shared, 0.5% inside each partition and 
 =============== ===== =============== ===============
 Level           Share ``VDD``         ``VSS``
 =============== ===== =============== ===============
-``mte_channel`` 0.5%  0.35% (2.48 mV) 0.36% (2.49 mV)
+``mte_channel`` 0.5%  0.35% (2.48 mV) 0.34% (2.41 mV)
 ``mte_top``     2.0%  0.76% (5.32 mV) 1.05% (7.34 mV)
 =============== ===== =============== ===============
 
@@ -230,7 +230,7 @@ Level           Clusters Cells Cells of one cluster
 A cell is named ``spare_cNN_<kind>_<index>``, with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao21``, ``xor2``, ``xnor2``, ``sel2`` and ``dff``, and each cluster's tie cell is ``spare_cNN_tie`` on net ``spare_cNN_lo``.
 All inputs are on that net, all outputs are open, and every spare is dont_touch and placed firm.
 A cluster stands in two rows, and the tables give the centre of each cluster in the level's own coordinates.
-They are written by ``flow/report_spares.py --table`` from the final DEFs of the layouts built from commit 0e5cb9f.
+They are written by ``flow/report_spares.py --table`` from the final DEFs of release 1.2, built from commit 5b07549 in its clean-checkout run (``runs/release-1.2.rst``); the clusters and their places are those of the layouts of commit 0e5cb9f.
 
 ``mte_channel``:
 
@@ -298,13 +298,13 @@ Neither the libraries nor the constraints set a fanout limit, so the fanout chec
 =============== ================== ========== ========== ===========================
 Level           Setup at SS (func) Hold at FF Hold at TT Clock nets above the leaves
 =============== ================== ========== ========== ===========================
-``mte_channel`` +105.1 ps          +10.1 ps   +19.2 ps   39, on M5 and M6
-``mte_top``     +139.0 ps          +10.1 ps   +15.6 ps   115, on M6 and M7
+``mte_channel`` +126.5 ps          +10.3 ps   +16.8 ps   44, on M5 and M6
+``mte_top``     +133.8 ps          +10.1 ps   +12.8 ps   140, on M6 and M7
 =============== ================== ========== ========== ===========================
 
 These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the release run, where hold is the worse of the two modes.
-The top's worst setup path runs from ``g_link[0].u_replay_out.out_data[4]`` into the partition pin ``u_channel_0/replay_data[4]``, and the partition's from ``replay_data[3]`` into ``u_scaler.pair_sample0[0]``.
-Sign-off's own timing reads +111.5 ps of setup on the partition's layout and +125.3 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +8.0 and +7.3 ps of hold at FF.
+The top's worst setup path runs from the input ``scan_in[14]`` into the partition pin ``u_channel_7/scan_in[0]``, and the partition's from ``u_interp.history[52]`` into ``u_interp.early_point[3]``.
+Sign-off's own timing reads +132.5 ps of setup on the partition's layout and +121.8 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +9.7 and +8.0 ps of hold at FF.
 
 Not checked
 -----------

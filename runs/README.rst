@@ -305,6 +305,50 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``hold-buffers-1.2.rst``
+     - 78171d8
+     - mte_top
+     - eco stage with hold-buffer removal, slack and electrical
+     - +122
+     - 0
+     - +8.0
+     - --
+     - --
+     - 17,867 and 8 partitions
+     - --
+   * - ``release-1.2.rst``
+     - 5b07549
+     - mte_channel
+     - sign-off and release, PASS, clean checkout
+     - +133
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 28,876
+     - 10,860
+   * - ``release-1.2.rst``
+     - 5b07549
+     - mte_top
+     - sign-off and release, PASS, clean checkout
+     - +122
+     - 0
+     - +8.0
+     - 1 edge over adjusted capacity, free tracks
+     - 0
+     - 17,867 and 8 partitions
+     - 177,303
+   * - ``release-1.2.rst``
+     - 5b07549
+     - both
+     - own checks and hand-off, clean checkout; the top's spare reach missed
+     - +127 flat
+     - 0
+     - +9.3 flat
+     - --
+     - --
+     - --
+     - --
 
-The pictures ``pictures/*_final.png`` are the final layouts of both levels of the clean-checkout run of the release commit 8400e74, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The pictures ``pictures/*_final.png`` are the final layouts of both levels of the clean-checkout run of the release commit 5b07549, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
 The pictures ``pictures/*_spares-1.2.png`` are the final layouts of commit 0e5cb9f, drawn by ``flow/picture.tcl`` at 0.33 and 1.1 µm a pixel with nothing hidden.

@@ -30,6 +30,7 @@ The stage reads the level's final database, lifts dont_touch from the spares for
 It then routes those nets again incrementally, fills, checks the routing and the clock trunks, extracts, and writes its database, DEF, netlist and SPEF into ``build/<level>/eco_trial/``; ``make`` streams the GDS from that DEF.
 It stops if the list adds or removes a cell or leaves a pin on two nets, or if routing leaves a violation.
 
+The figures below are from the trial of the clean-checkout run of the release commit 5b07549 (``release-1.2.rst``), where ``make eco-trial THREADS=8`` ran the stage on both final layouts of that run and then each level's configuration whole with ``--record``.
 Slack of the changed paths, from the stage's own timing on extracted wires, with the worst path through the register's output net before and after:
 
 =============== ====== ============= ============ ============= ============
@@ -37,20 +38,23 @@ Level           Corner Setup, before Setup, after Hold, before  Hold, after
 =============== ====== ============= ============ ============= ============
 ``mte_channel`` SS     609.37 ps     593.66 ps    43.81 ps      60.80 ps
 ``mte_channel`` FF     780.37 ps     771.93 ps    16.38 ps      25.58 ps
-``mte_top``     SS     653.54 ps     640.36 ps    55.64 ps      72.20 ps
-``mte_top``     FF     797.19 ps     789.37 ps    23.39 ps      31.01 ps
+``mte_top``     SS     653.55 ps     639.64 ps    55.64 ps      72.51 ps
+``mte_top``     FF     797.20 ps     789.00 ps    23.39 ps      31.25 ps
 =============== ====== ============= ============ ============= ============
 
-The worst slack of each level did not move: the partition read +126.4 ps of setup and +28.2 ps of hold at SS and +10.3 ps of hold at FF before and after, and the top +112.4 ps, +21.2 ps and +10.1 ps.
-The stage took 28 s for the partition and 108 s for the top, GDS included, at three threads beside a sign-off run; the top's detailed route of the four nets took 23 s of it.
+The worst slack of each level did not move: the partition read +126.4 ps of setup and +28.2 ps of hold at SS and +10.3 ps of hold at FF before and after, and the top +112.4 ps, +20.6 ps and +10.1 ps.
+At eight threads, alone on the machine, the stage took 22 s for the partition and 45 s for the top, GDS included (from its stamp to its GDS).
+The partition's figures equal those of the development run of commit 0e5cb9f, whose partition layout is the same; the top's differ by under 1 ps, since its eco stage has since taken out hold buffers (``hold-buffers-1.2.rst``).
 
 Sign-off
 --------
 
-The partition's trial was signed off whole with ``--record``, which wrote its row of ``runs/signoff.csv``; the top's trial has so far run only the ``lock`` and ``frozen`` checks, on its own output folder::
+Both trials were signed off whole with ``--record``, which wrote their rows of ``runs/signoff.csv``::
 
-    SIGNOFF PASS mte_channel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    PASS  frozen       8 of 8 items passed, 107 s      (mte_top_eco, --only frozen,lock)
+    SIGNOFF PASS mte_channel_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mte_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in the clone, as in the release runs, and ``record`` wrote the figures, which a later run compares.
 
 ======================== =============== ===================
 Figure of ``[frozen]``   ``mte_channel`` ``mte_top``
@@ -62,7 +66,7 @@ cells_moved              0               0
 nets_rerouted            3               4
 ======================== =============== ===================
 
+Every kept item of ``[frozen]`` (base layers, placement, pins, pin order, outline, ports, clock tree and logic) read 0 changes at both levels.
 The rerouted nets are the register's output net, the new net or nets behind the spares, and the cluster's tie net, which lost the spare's input pins; no neighbour's wiring changed.
-In the partition's trial sign-off read +132.5 ps of setup at SS and +9.7 and +16.6 ps of hold at FF and TT, as on the final layout.
-An earlier whole run of the partition's trial, on the layout before the partition's clock and route-stage changes, passed every check but ``record``, since the configuration had no row yet.
-The top's trial still needs its whole run, and both trials run again on the layouts of the release commit.
+The partition's trial sign-off read +132.5 ps of setup at SS and +9.7 and +16.6 ps of hold at FF and TT, as on the final layout, and the top's +121.8 ps of setup and +8.0 and +14.0 ps of hold, as on its final layout.
+The top's configuration had no row in ``runs/signoff.csv`` before this run, which now holds it.

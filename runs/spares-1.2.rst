@@ -106,6 +106,8 @@ Its memory clock buffers, which hang on the nets above the clock leaves, took on
 The replay inputs into the scaler then read 91 ps of setup in the partition's own report, which the top inherited through the views (+85.8 ps at SS in sign-off), and the partition's route stage now keeps 110 ps of setup in place of 60.
 A sign-off run in between failed its netlist readers, since the copy's net and cell had one name; the net was renamed.
 
+The top's eco stage then took out 120 hold buffers (``hold-buffers-1.2.rst``), which left the spares and their places as they were: on the release commit's layouts, the same 39 clusters hold 1.94% of the top's 3,017.16 µm² of cells with a reach of 50.89 µm, and the partition's are those above (``release-1.2.rst``).
+
 Pictures of the final layouts of commit 0e5cb9f, at 0.33 and 1.1 µm a pixel (``flow/picture.tcl``), are ``runs/pictures/mte_channel_spares-1.2.png`` and ``runs/pictures/mte_top_spares-1.2.png``; a cluster is too small to pick out at that scale.
 
 Checks shown failing
