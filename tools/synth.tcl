@@ -4,6 +4,9 @@ set sources [lrange $argv 2 end]
 set root [pwd]
 set kit $root/build/kit
 set out $root/build/$block/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+    set out [file normalize $::env(SYNTH_OUT)]
+}
 file mkdir $out
 set_thread_count $threads
 

@@ -119,3 +119,14 @@ $(OWN_OUT)/%/xprop/passed: $(KIT)/kit.sha256 tests/xprop/%_xprop_tb.sv FORCE
 	    $(call rtl_files,$*) tests/xprop/$*_xprop_tb.sv --top $*_xprop_tb +seed=$(SEED) 2>&1 | tee $(@D)/xprop.log
 	grep -q '^xprop: passed' $(@D)/xprop.log
 	touch $@
+
+# synthesis of a patched copy of the sources (eco/), by the same script, for
+# the equivalence of a functional metal-only change
+define patched_synth_rule
+$(STAMPS)/$(1).synth: $(STAMPS)/$(1).copy tools/synth.tcl constraints/mte_top.func.sdc $(KIT)/kit.sha256 $(CHANNEL_VIEWS) FORCE
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^) $$(call patched_files,$(1)))
+
+build/$(1)/synth/synth.v: $(STAMPS)/$(1).synth
+	@mkdir -p $$(@D)
+	SYNTH_OUT=$$(@D) $(SYNTHESIS) tools/synth.tcl mte_top $(THREADS) $$(call patched_files,$(1)) 2>&1 | tee $$(@D)/synth.log
+endef
