@@ -267,6 +267,9 @@ signoff:
 # made: databases, netlists, GDS, views, acceptance reports and read-back checks
 include flow/handoff.mk
 
+# the functional metal-only change of release 1.3
+include eco/eco.mk
+
 clean:
 	rm -rf $(KIT) $(STAMPS) $(foreach block,$(BLOCKS),build/$(block))
 

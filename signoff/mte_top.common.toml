@@ -1,5 +1,3 @@
-design = "designs/mte_top.json"
-
 # the project's own budgets: scan ports, and the shift mode
 [[timing.port]]
 name = "scan_*"

@@ -1,5 +1,7 @@
 include = ["signoff/mte_top.limits.toml", "signoff/mte_top.common.toml"]
 
+design = "designs/mte_top.json"
+
 # the metal-only ECO trial on the final layout (flow/eco_metal.tcl)
 [files]
 synth = "build/mte_top/synth/synth.v"
