@@ -51,8 +51,89 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb build/mte_channel/final/final.g
 	    -rd gds_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	    -rd block_files=build/mte_channel/final/final.gds -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(@D)/gds.log
 
+# The scan check takes a flip-flop named as a spare for an unused one, whose
+# clock, enable and scan input must be tied, so it reads a copy of the changed
+# netlist in which the spare flip-flops that the change list connects are renamed
+ECO_SCAN_NETLIST := build/mte_top/$(ECO)/scan/final.v
+ECO_USED_SPARES = $(shell sed -n 's/^make *\(spare_c[0-9]*_dff_[0-9]*\) .*/\1/p' eco/$(ECO).changes | sort -u)
+
+$(ECO_SCAN_NETLIST): $(ECO_LAYOUT)/final.odb eco/$(ECO).changes
+	@mkdir -p $(@D)
+	sed $(foreach inst,$(ECO_USED_SPARES),-e 's/\<$(inst)\>/used_$(inst)/g') $(ECO_LAYOUT)/final.v > $@
+	@test -n "$(ECO_USED_SPARES)" && ! grep -q ' $(firstword $(ECO_USED_SPARES)) ' $@
+
 .PHONY: eco-$(ECO) signoff-mte_top_$(ECO)
-eco-$(ECO): $(ECO_LAYOUT)/final.gds build/$(ECO)/synth/synth.v
+eco-$(ECO): $(ECO_LAYOUT)/final.gds build/$(ECO)/synth/synth.v $(ECO_SCAN_NETLIST)
 
 signoff-mte_top_$(ECO): eco-$(ECO) $(KIT)/kit.sha256
 	signoff run signoff/mte_top_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# timing views and abstract of the changed top, one session a corner. The
+# views script reads a level's final database under its root, so it is given
+# a root whose mte_top/final is the changed layout and whose other folders are
+# the project's own
+ECO_ROOT := build/$(ECO)/root
+ECO_VIEWS := build/mte_top/$(ECO)/views
+ECO_TOP_VIEWS := $(ECO_VIEWS)/mte_top.lef $(foreach corner,ss ff tt,$(ECO_VIEWS)/mte_top_$(corner).lib)
+
+$(ECO_ROOT)/build/mte_top/final/final.odb: $(ECO_LAYOUT)/final.odb
+	rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)/build/mte_top
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO_ROOT)/
+	ln -s $(CURDIR)/build/mte_channel $(ECO_ROOT)/build/mte_channel
+	ln -s $(CURDIR)/$(ECO_LAYOUT) $(ECO_ROOT)/build/mte_top/final
+
+$(STAMPS)/mte_top.$(ECO).views: $(ECO_ROOT)/build/mte_top/final/final.odb flow/views.tcl flow/mte_top/setup.tcl constraints/mte_top.func.sdc $(CHANNEL_VIEWS) $(KIT)/kit.sha256 FORCE
+	$(call update_stamp,$@,$(filter-out FORCE,$^))
+
+$(ECO_VIEWS)/mte_top_%.lib: $(STAMPS)/mte_top.$(ECO).views
+	@mkdir -p $(@D)
+	FLOW_BLOCK=mte_top FLOW_CORNER=$* FLOW_SOURCE=final FLOW_ROOT=$(ECO_ROOT) FLOW_KIT=$(KIT) FLOW_OUT=$(@D) FLOW_THREADS=$(THREADS) \
+	    $(ROUTER) -exit flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+$(ECO_VIEWS)/mte_top.lef: $(ECO_VIEWS)/mte_top_ss.lib
+
+.PHONY: views-mte_top_$(ECO)
+views-mte_top_$(ECO): $(ECO_TOP_VIEWS)
+
+# four-state run from an unknown start through both resets, on the patched RTL
+# and on the changed top's netlist with the partition's; the patched bench
+# also requires both bits of every FAIL read to be known. The netlist runs
+# twice: with the resets in the power-up order of doc/integration.rst, and
+# with the RTL run's overlapping resets, under which the hub's crossing can
+# take an unknown request before the ring reset has reached it
+ECO_XPROP_BENCH := $(ECO_COPY)/tests/xprop/mte_top_xprop_tb.sv
+ECO_XPROP_MODELS := $(foreach file,$(wildcard $(KIT)/verilog/*.v),-v $(file)) tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv
+
+$(OWN_OUT)/mte_top_$(ECO)/xprop/passed: $(ECO_COPY)/designs/mte_top.json $(KIT)/kit.sha256 FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	timeout 900 $(SIMULATOR) sim $(ECO_XPROP_MODELS) $(call patched_files,$(ECO)) $(ECO_XPROP_BENCH) \
+	    --top mte_top_xprop_tb +seed=$(SEED) 2>&1 | tee $(@D)/xprop.log
+	grep -q '^xprop: passed' $(@D)/xprop.log
+	touch $@
+
+ECO_XPROP_ORDER_ordered := +ring_first
+ECO_XPROP_ORDER_overlap :=
+
+$(OWN_OUT)/mte_top_$(ECO)/xprop_netlist_%/passed: $(ECO_COPY)/designs/mte_top.json $(ECO_LAYOUT)/final.odb build/mte_channel/final/final.odb $(KIT)/kit.sha256 FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	timeout 1800 $(SIMULATOR) sim $(ECO_XPROP_MODELS) -v tests/scan/physical_cells.sv $(ECO_LAYOUT)/final.v build/mte_channel/final/final.v \
+	    $(ECO_XPROP_BENCH) --top mte_top_xprop_tb -nospecify --threads $(THREADS) +seed=$(SEED) +netlist $(ECO_XPROP_ORDER_$*) 2>&1 | tee $(@D)/xprop.log
+	grep -q '^xprop: passed' $(@D)/xprop.log
+	touch $@
+
+.PHONY: xprop-$(ECO) xprop-netlist-$(ECO) xprop-netlist-overlap-$(ECO)
+xprop-$(ECO): $(OWN_OUT)/mte_top_$(ECO)/xprop/passed
+xprop-netlist-$(ECO): $(OWN_OUT)/mte_top_$(ECO)/xprop_netlist_ordered/passed
+xprop-netlist-overlap-$(ECO): $(OWN_OUT)/mte_top_$(ECO)/xprop_netlist_overlap/passed
+
+# worst setup and hold paths into and out of the new register, at SS and FF
+ECO_REGISTERS = $(ECO_USED_SPARES)
+
+$(OWN_OUT)/mte_top_$(ECO)/register_paths_%.txt: $(ECO_LAYOUT)/final.odb eco/register_paths.tcl $(KIT)/kit.sha256
+	@mkdir -p $(@D)
+	FLOW_KIT=$(KIT) FLOW_ROOT=$(CURDIR) PATHS_CORNER=$* PATHS_NETLIST=$(ECO_LAYOUT)/final.v PATHS_SPEF=$(ECO_LAYOUT)/final.spef \
+	    PATHS_REGISTERS="$(ECO_REGISTERS)" sta -exit eco/register_paths.tcl > $@ 2>&1
+	@grep -c '^register paths' $@ | grep -qx 4
+
+.PHONY: register-paths-$(ECO)
+register-paths-$(ECO): $(foreach corner,ss ff,$(OWN_OUT)/mte_top_$(ECO)/register_paths_$(corner).txt)
