@@ -89,3 +89,91 @@
    );
  
  endmodule
+--- a/tests/xprop/mte_top_xprop_tb.sv
++++ b/tests/xprop/mte_top_xprop_tb.sv
+@@ -90,6 +90,10 @@
+   int errors = 0;
+   int hits = 0;
+   int answered = 0;
++  int fail_reads = 0;
++
++  // in a netlist scan_out carries the chains, whose flip-flops have no reset
++  bit netlist = $test$plusargs("netlist");
+ 
+   always @(posedge clk) begin
+     if (core_rst_n === 1'b0 && core_since < 0) core_since <= 0;
+@@ -114,7 +118,7 @@
+       check_known("replay_ready", !$isunknown(replay_ready), $sformatf("%b", replay_ready));
+       check_known("trig_hit", !$isunknown(trig_hit), $sformatf("%b", trig_hit));
+       check_known("trig_fail", !$isunknown(trig_fail), $sformatf("%b", trig_fail));
+-      check_known("scan_out", !$isunknown(scan_out), $sformatf("%b", scan_out));
++      if (!netlist) check_known("scan_out", !$isunknown(scan_out), $sformatf("%b", scan_out));
+       if (!$isunknown(trig_hit)) hits += $countones(trig_hit);
+     end
+   end
+@@ -155,6 +159,12 @@
+         error = ring_rsp_error;
+         rdata = ring_rsp_rdata;
+         answered++;
++
++        // REPEAT and trig_fail, bits 1 and 0 of FAIL
++        if (!write && target == HUB && addr == ADDR_FAIL) begin
++          fail_reads++;
++          check_known("FAIL", !$isunknown(ring_rsp_rdata[1:0]), $sformatf("%b", ring_rsp_rdata[1:0]));
++        end
+         return;
+       end
+       @(negedge ring_clk);
+@@ -248,12 +258,26 @@
+     // power-up from an unknown state; the design's assertions mean nothing before the resets
+     $assertoff(0, dut);
+     #(20ns);
+-    fork
+-      core_reset();
+-      ring_reset();
+-    join
++    if ($test$plusargs("ring_first")) begin
++
++      // the power-up order of the integration notes: the ring domain is in
++      // reset before the core reset ends
++      fork
++        ring_reset();
++        begin
++          #(8 * RING_PERIOD);
++          core_reset();
++        end
++      join
++    end else begin
++      fork
++        core_reset();
++        ring_reset();
++      join
++    end
+     core_cycles(100);
+     $asserton(0, dut);
++    read_value(HUB, ADDR_FAIL, value);
+ 
+     // masks of the replaying channels, and the hub's registers
+     foreach (PLAYED[index]) load_masks(PLAYED[index]);
+@@ -279,16 +303,18 @@
+     // a core reset alone, then traffic again
+     core_reset();
+     core_cycles(150);
++    read_value(HUB, ADDR_FAIL, value);
+     fork
+       play_records(PLAYED[0], 3);
+       play_records(PLAYED[1], 3);
+       read_value(HUB, ADDR_TOTAL + 14'd1, value);
+     join
+     core_cycles(60);
++    read_value(HUB, ADDR_FAIL, value);
+ 
+-    $display("xprop: %0d core cycles and %0d ring cycles checked, %0d trigger hits, %0d host answers, %0d unknown, %0d errors",
+-             core_checked, ring_checked, hits, answered, unknown, errors);
+-    if (unknown != 0 || errors != 0 || hits == 0 || core_checked == 0 || ring_checked == 0)
++    $display("xprop: %0d core cycles and %0d ring cycles checked, %0d trigger hits, %0d host answers, %0d FAIL reads, %0d unknown, %0d errors",
++             core_checked, ring_checked, hits, answered, fail_reads, unknown, errors);
++    if (unknown != 0 || errors != 0 || hits == 0 || core_checked == 0 || ring_checked == 0 || fail_reads < 4)
+       $error("xprop: mte_top failed");
+     else
+       $display("xprop: passed");
