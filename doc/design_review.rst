@@ -91,3 +91,81 @@ Bench runs are named as in ``designs/*.json`` (``channel`` for ``mte_channel_tb`
      - medium
      - The port stays closed until the span queues, bank pipelines, realignment queues and counter are empty, and only then is the access made.
      - channel ``test=ring``: count accesses during full-rate hits with multi-word spans, counts exact.
+
+REPEAT, release 1.3
+-------------------
+
+The definition of REPEAT, bit 1 of ``FAIL``, was reviewed before its RTL was written, by a reviewer who had no part in it and was given only the specification and the definition.
+The rows keep each case that the review worked through and how the change answers it.
+The tests are those of the patched top bench in ``eco/repeat.patch``, which the build applies to a copy of ``tb/mte_top_tb.sv`` and ``model/mte_model_pkg.sv``, and the project's checks named in ``runs/eco-1.3.rst``.
+Every ``FAIL`` read of the patched bench is compared with ``{REPEAT, trig_fail}`` of one cycle inside the access, which the bench follows from the ``trig_hit`` and ``trig_fail`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - "Set at a clock edge where ``trig_hit`` is nonzero" could mean the value of ``trig_hit`` before or after that edge, one cycle apart.
+     - low
+     - REPEAT and ``trig_fail`` change at the same edge from the same registered ``trig_hit``, and REPEAT uses ``trig_fail`` from before that edge.
+     - top ``test=hub``: a single hit reads 01 and a second hit 11; two failing groups in successive cycles read 11 (also ``test=reset``).
+   * - E2
+     - A clear meeting a hit could apply the clear first, so that a hit at the clear's edge reads 01, or let the hit win for both bits, so that it reads 11 when ``trig_fail`` was set.
+     - medium
+     - The hit wins for both bits, as the definition says: a clear that meets a hit, at ``trig_hit`` or one cycle before it, is ignored, and REPEAT is set if ``trig_fail`` was. The specification tells the host to read ``FAIL`` again after a clear.
+     - top ``test=hub``: one hit from 3 cycles before to 2 cycles after the clear's edge, from the states 00, 01 and 11, and a pair of hits one cycle apart, 22 trials against the expected table.
+   * - E3
+     - A clear held as a level while the access is under way would clear at several edges and lose the hits between them.
+     - medium
+     - None needed: the clear is the one-cycle write strobe of the top's register crossing, it acts on both bits at once, and the response leaves after it.
+     - top ``test=hub``: ``trig_fail`` falls exactly once during each clear and the next read is 00; a read after each of 24 clears against a stream of hits.
+   * - E4
+     - Hits between the host's read and its clear are cleared unseen, and hits already in flight set ``FAIL`` again after the clear.
+     - low
+     - Kept, since ``trig_fail`` already behaves so; the specification states it and asks for a second read after a clear. The totals still count such hits.
+     - top ``test=hub``: a hit between a read and the clear reads 00 after the clear, and the totals count it.
+   * - E5
+     - A ring reset during a clear could leave one bit cleared and the other set.
+     - medium
+     - None needed: one strobe clears both bits at one edge, so a clear takes effect whole or not at all.
+     - top ``test=reset``: ring resets 0 to 3 ring cycles into a clear read 00 or 11, never 01 or 10; a ring reset alone keeps 11 and ``trig_fail``.
+   * - E6
+     - Which cycle a read captures, and whether the two bits could come from different cycles (a read of 10).
+     - medium
+     - Both bits are captured into the read register at one ``clk`` edge of the access and held for the ring side by the crossing's handshake; REPEAT is never 1 while ``trig_fail`` is 0.
+     - top ``test=hub``, ``test=reset``: every read equals both bits of one cycle inside the access, the other bits 0, never 10.
+   * - E7
+     - The priority of a core reset over a hit and a clear was not stated.
+     - low
+     - The synchronous core reset has priority and clears REPEAT, ``trig_fail`` and ``trig_hit``; ``trig_fail`` and REPEAT rise again only from groups accepted after the reset.
+     - top ``test=reset``: core resets with REPEAT set while four channels replay, eight trials; the first read after the sweep is 00.
+   * - E8
+     - A ``FAIL`` access caught by a core reset, and the first access after it.
+     - medium
+     - None needed: the top's registers answer an access that starts during a core reset with the error flag and have no sweep, so the first access after the reset is answered normally and reads 00.
+     - top ``test=reset``: a ``FAIL`` read waiting while the reset ends reads exactly 00; reads offered 4 to 39 cycles before a reset match one cycle of the model.
+   * - E9
+     - The new flip-flop needs a chain, and after a shift it holds any value, so a read of 10 is possible until a core reset.
+     - low
+     - REPEAT's flip-flop is on the top's ``clk`` chain (``scan_in[16]``), which becomes one flip-flop longer; its value after shift is undefined until a core reset, as for every other register.
+     - ``make scan-mte_top`` on the changed netlist: chain 16 of 2,618 flip-flops shifts through; the four-state runs of ``make xprop-repeat`` and ``make xprop-netlist-repeat``: both bits of every ``FAIL`` read known after reset.
+   * - E10
+     - Writes of 0b00, 0b10 and values with other bits set.
+     - low
+     - None needed: only bit 0 of a write clears, bit 1 is read-only, and the other bits read 0.
+     - top ``test=hub``: writes of 0b10, 0 and 0xFFFFFFFE keep 11; 0b11 and all ones clear to 00.
+   * - E11
+     - REPEAT counts cycles with hits, not channels, so several channels failing in one cycle read 01.
+     - low
+     - Kept as defined, and stated in the specification.
+     - top ``test=hub``: two channels hitting in one cycle from 00 read 01; a disabled channel alone reads 00.
+   * - E12
+     - ``FAIL`` can now read 3, so host code that compares the register with 1 breaks.
+     - low
+     - The interface reference tells host software to test bit 0.
+     - the released top bench, which compares the whole register, fails ``test=hub`` and ``test=reset`` on the patched RTL (9 and 4 errors), and the patched bench fails the same runs on the released RTL.

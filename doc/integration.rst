@@ -280,12 +280,29 @@ The list makes new nets, cuts pins from their nets and connects pins to nets; th
 It stops if the list adds or removes a cell or if routing leaves a violation.
 
 A spare flip-flop joins a clock leaf as follows.
-Its ``CLK`` is cut from the tie net and connected to the output net of the nearest leaf buffer of its clock, its ``D`` to the new logic, and its ``QN`` to the loads.
-Its ``SE`` goes to the scan enable, and its ``SI`` takes a place in a chain between two neighbouring flip-flops of the same clock, so that the chain inverts once more.
-Sign-off then reports the flip-flop as a new sink of the clock tree, which the change's configuration lists under ``except`` of ``[frozen]`` with its reason, and times the new register's paths, the leaf's transition and the skew at its pin like any other.
-A change of function also leaves the ``logic`` item of ``[frozen]`` out, and gives ``files.synth`` the netlist synthesized from the changed RTL, which the equivalence check then compares.
-In the partition the views must be written again, and the top checked on them.
-No such change of a flip-flop has been run; the trial of release 1.2 used a spare buffer and a spare inverter pair (``runs/eco-trial-1.2.rst``).
+Its ``CLK`` is cut from the tie net and connected to the leaf net of its clock that lies nearest, among those that already clock the logic it joins, so that its clock arrives with its neighbours'.
+Its ``SE`` goes to the branch of the scan-enable tree that reaches those neighbours, and its ``SI`` takes a place in a chain between two of them, so that the chain is one longer and inverts once more.
+``SDFHx1`` has only ``QN``, so the new logic takes the register's value inverted, and ``QN`` also drives the next link of the chain.
+Sign-off reports the flip-flop as the clock tree's only new sink, which the change's configuration lists under ``except`` of ``[frozen]`` with its reason, and times its paths, the leaf's transition and the skew at its pin like any other.
+A change of function leaves ``logic`` and ``netlist`` out of ``keep``, and gives ``files.synth`` the netlist that the synthesis script makes from the patched copy of the sources, which the equivalence check compares with the changed layout's netlist register by register; the spare flip-flop keeps its own name and is matched to the new register by function.
+At the top, the timing views and abstract are written again from the changed layout, and the hand-off takes them.
+
+Release 1.3 made the first such change (``eco/repeat.changes``, ``runs/eco-1.3.rst``): REPEAT in bit 1 of ``FAIL``, from cluster c13 of the top, which lies 9 µm from ``u_stop`` and 28 µm from ``u_hub_regs.read_data[1]``.
+It differed from the plan above in one point: the leaf was chosen among the nets that already clock ``u_stop`` (``clknet_leaf_45_clk``, whose buffer stands 3.0 µm from the flip-flop), not by the nearest leaf buffer of the clock alone, which could belong to unrelated logic with another insertion delay.
+
+===================== ======================= ===============================================================================================================
+Spare                 Cell                    Use in release 1.3
+===================== ======================= ===============================================================================================================
+``spare_c13_dff_0``   ``SDFHx1_ASAP7_75t_L``  REPEAT, on ``clknet_leaf_45_clk``, between ``u_totals.total[322]`` and ``u_stop.region_enable[1]`` in its chain
+``spare_c13_inv_0``   ``INVx2_ASAP7_75t_L``   next state of ``trig_fail``, inverted
+``spare_c13_nand2_0`` ``NAND2x1_ASAP7_75t_L`` a hit while ``trig_fail`` is set, inverted
+``spare_c13_aoi21_0`` ``AOI21x1_ASAP7_75t_L`` REPEAT's next state
+``spare_c13_nor2_0``  ``NOR2x1_ASAP7_75t_L``  REPEAT when the captured address is ``FAIL``
+``spare_c13_sel2_0``  ``AO22x1_ASAP7_75t_L``  bit 1 of the captured read value
+===================== ======================= ===============================================================================================================
+
+The other six cells of c13 (``inv_1``, ``buf_0``, ``oai21_0``, ``xor2_0``, ``xnor2_0`` and the tie cell) and every other cluster stay spare.
+The partition's spares are unchanged.
 
 Acceptance reports
 ------------------

@@ -134,8 +134,12 @@ Address           Name                  Access Bits Function
 0x0001 to 0x000F  ``TOTAL1`` to ``15``  RW     32   saturating total of region ``addr[3:0]``; a write sets it
 0x0010            ``REGION_ENABLE``     RW     15   bit ``r-1`` enables region ``r`` for ``trig_hit``, reset all ones
 0x0011            ``CHANNEL_ENABLE``    RW     8    bit ``k`` enables channel ``k``, reset all ones
-0x0012            ``FAIL``              RW     1    reads ``trig_fail``; writing 1 to bit 0 clears it
+0x0012            ``FAIL``              RW     2    bit 0 reads ``trig_fail``, bit 1 REPEAT (release 1.3); writing 1 to bit 0 clears both
 ================= ===================== ====== ==== ====================================================================
+
+A read of ``FAIL`` returns ``trig_fail`` in bit 0 and REPEAT in bit 1, both captured at the same ``clk`` edge, and 0 in the other bits.
+REPEAT is read-only, and a write of 1 to bit 1 alone has no effect.
+Before release 1.3 bit 1 reads 0, so host software that compares the whole register with 1 must test bit 0 instead.
 
 Where requests meet
 -------------------
@@ -150,7 +154,7 @@ count access during the post-reset sweep       error flag, no effect
 count write against a later group              the group adds to the written value
 ``OFFSET`` or ``GAIN`` write against replay    pairs scaled after the access use the new value
 total write against channel hits               in the same cycle the write wins; later hits add to the written value
-``FAIL`` clear against a hit                   the hit wins, ``trig_fail`` stays set
+``FAIL`` clear against a hit                   the hit wins for both bits: ``trig_fail`` stays set, and REPEAT is set if ``trig_fail`` was
 two host requests                              the second waits for ``ring_req_ready``
 any core-side access during a core reset       error flag; one under way may or may not have taken effect before the reset
 any access during a ring reset                 dropped with no response; may or may not have taken effect

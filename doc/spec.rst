@@ -210,7 +210,7 @@ A partition sees ``core_rst_n`` synchronous to ``clk`` and ``ring_rst_n`` synchr
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core reset clears the datapath, the span and realignment queues, the counter pipeline, ``OFFSET`` and ``GAIN``, the core side of every ring station, and at the top the replay and hit stages, the totals, the enables and ``trig_fail``.
+The core reset clears the datapath, the span and realignment queues, the counter pipeline, ``OFFSET`` and ``GAIN``, the core side of every ring station, and at the top the replay and hit stages, the totals, the enables, ``trig_fail`` and, from release 1.3, REPEAT.
 After it ends, each channel writes zero to all 64 words of its four count RAMs, one word a cycle, and ``replay_ready`` rises only when that sweep has finished, 64 cycles after the reset ends at the partition.
 The mask contents and everything on ``ring_clk`` are untouched.
 
@@ -244,6 +244,9 @@ Both resets together
 
 Both resets together leave the block as after power-up with reset, with the mask contents kept.
 Both domains may leave reset in either order.
+At power-up the ring reset must have reached the ring side before the core reset ends, so ``core_rst_n`` must stay low until ``ring_rst_n`` has been low for eight cycles of ``ring_clk``.
+The top's register crossing takes requests as soon as its core side leaves reset, and a request flag on the ring side that no reset has yet cleared can start an access with an unknown address and data, which may write ``CHANNEL_ENABLE``, ``REGION_ENABLE``, ``FAIL`` or a total.
+The four-state run of the top's netlist shows this with short overlapping resets (``runs/eco-1.3.rst``), while the RTL's run hides it.
 
 Register ring
 -------------
@@ -297,6 +300,18 @@ Stop-on-fail
 ``trig_hit[k]`` is registered high for one cycle when channel ``k``'s group reaches the hub with a lane mask that has an enabled region, and the channel is enabled.
 ``trig_fail`` is set in the cycle after any ``trig_hit`` and stays set until the host writes 1 to ``FAIL``.
 When a clear and a new hit meet in one cycle, the hit wins.
+A clear is one ``clk`` cycle long, and a hit meets it when ``trig_hit`` is nonzero at its edge or the hit stage will make ``trig_hit`` nonzero at the next edge.
+
+REPEAT, bit 1 of ``FAIL``, tells one failure from several.
+It is set at a ``clk`` edge where ``trig_hit`` is nonzero while ``trig_fail`` is already 1, so two failing groups in successive cycles set it, while channels that hit in the same cycle with ``trig_fail`` at 0 do not.
+It is cleared with ``trig_fail``, at the edge of a clear, and never alone, so REPEAT is never 1 while ``trig_fail`` is 0.
+A clear that meets a hit is ignored for both bits, so REPEAT is then set if ``trig_fail`` was set before.
+The core reset clears REPEAT, and the ring reset leaves it.
+REPEAT counts cycles with hits, not channels: several channels failing in one cycle count once.
+A host that polls ``FAIL`` should read it again after a clear, because a hit already on its way can set both bits again.
+
+REPEAT exists from release 1.3, in the top's layout that the metal-only change of that release makes from the 1.2 layout.
+The RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change of the RTL, the testbench and the reference model, which the build applies to a copy of the sources.
 
 System latency
 ~~~~~~~~~~~~~~
