@@ -264,7 +264,7 @@ signoff:
 	$(MAKE) signoff-mte_channel || failed=1; \
 	( own=0; \
 	  $(MAKE) -k own-checks THREADS=$(OWN_THREADS) $(ECO_OWN) || own=1; \
-	  $(MAKE) -k xprop-$(ECO) xprop-netlist-$(ECO) xprop-netlist-overlap-$(ECO) THREADS=$(OWN_THREADS) || own=1; \
+	  $(MAKE) -k xprop-$(ECO) xprop-netlist-$(ECO) xprop-netlist-overlap-$(ECO) register-paths-$(ECO) THREADS=$(OWN_THREADS) || own=1; \
 	  $(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/final/final.v THREADS=$(OWN_THREADS) || own=1; \
 	  $(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top THREADS=$(OWN_THREADS) || own=1; \
 	  exit $$own ) > build/own-checks.log 2>&1 & own_checks=$$!; \
