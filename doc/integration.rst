@@ -3,7 +3,8 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-Figures are from the clean-checkout run of the release commit 5b07549 (``runs/release-1.2.rst``), and each names the file under that run's ``build/`` that gives it.
+From release 1.3 the top is handed off after its metal-only change (``build/mte_top/repeat/``), and the partition as in release 1.2.
+Figures are from the clean-checkout run of the release commit e25c01c (``runs/release-1.3.rst``), whose layouts up to the 1.2 final equal those of release 1.2, and each names the file under that run's ``build/`` that gives it; the top's sign-off files are under ``build/signoff/mte_top_repeat/``.
 
 Hand-off
 --------
@@ -112,15 +113,15 @@ The worst slacks that the Liberty views give in ``func`` mode with these budgets
 ================================================== ======== ======== ======= ======== ======= ======== =======
 Ports                                              Budget   Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
 ================================================== ======== ======== ======= ======== ======= ======== =======
-``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   150.8    19.1    265.6    13.1    328.3    10.0
-``replay_ready``                                   400 out  382.5    86.9    441.3    60.1    475.3    43.7
-``trig_hit``, ``trig_fail``                        500 out  202.1    145.1   269.4    102.0   307.7    76.8
-``ring_req_*`` inputs                              4500 in  4840.0   33.6    5020.2   19.0    5119.4   10.8
-``ring_req_ready``, ``ring_rsp_*``                 4500 out 5221.7   121.8   5295.4   83.5    5337.1   61.3
-``scan_in``, even bits (``clk``)                   400 in   133.7    44.4    243.3    23.6    304.6    11.4
-``scan_out``, even bits                            400 out  171.1    237.3   268.1    175.3   324.0    138.6
-``scan_in``, odd bits (``ring_clk``)               4500 in  4777.7   40.1    4967.9   23.1    5072.8   10.9
-``scan_out``, odd bits                             4500 out 4976.8   157.0   5093.9   109.2   5160.0   82.0
+``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   151.6    19.9    265.4    12.9    328.2    9.9
+``replay_ready``                                   400 out  381.7    86.2    441.5    60.4    475.4    43.8
+``trig_hit``, ``trig_fail``                        500 out  196.5    144.5   265.8    102.2   304.4    76.9
+``ring_req_*`` inputs                              4500 in  4840.0   33.6    5020.2   18.9    5119.5   10.8
+``ring_req_ready``, ``ring_rsp_*``                 4500 out 5221.7   121.8   5295.5   83.5    5337.1   61.4
+``scan_in``, even bits (``clk``)                   400 in   134.5    45.1    243.1    23.4    304.4    11.3
+``scan_out``, even bits                            400 out  170.2    236.6   268.3    175.5   324.1    138.7
+``scan_in``, odd bits (``ring_clk``)               4500 in  4777.7   40.1    4967.9   23.0    5072.9   10.8
+``scan_out``, odd bits                             4500 out 4976.8   157.2   5093.9   109.3   5160.0   82.2
 ================================================== ======== ======== ======= ======== ======= ======== =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
@@ -134,7 +135,7 @@ The view also merges the paths behind each pin into one arc and gives no credit 
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
 On the layout of release 1.0, the worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); no other port path, and no path of releases 1.1 and 1.2, was read for it.
 
-In the release run the check passes in all six sessions at the top, with every slack of the view within -7.02 and +0.21 ps of the layout's: -7.02 to +0.21 ps at SS, -6.36 to +0.21 ps at TT and -6.38 to +0.08 ps at FF in ``func``, and the same in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
+In the release run the check passes in all six sessions at the changed top, with every slack of the view within -7.04 and +0.22 ps of the layout's: -7.04 to +0.22 ps at SS, -6.31 to +0.16 ps at TT and -6.43 to +0.12 ps at FF in ``func``, and the same in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
 All 648 slacks are compared in every session.
 Before release 1.0 the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
 The router's model writer had added 9 to 20 ps to the setup arcs of the three inputs whose paths pass a gate that also reads an output port's net (``replay_valid[0]`` and ``[1]`` through ``replay_ready[0]`` and ``[1]``, ``ring_req_valid`` through ``ring_req_ready``).
@@ -155,7 +156,7 @@ Power is that of the workload run of the recording sign-off of each level (``tes
 ==================================== ======== =============================================================================
 Item                                 Value    Source
 ==================================== ======== =============================================================================
-power of the top, ``VDD``            469.0 mW ``build/signoff/mte_top/report.json``, ``power_mw``
+power of the top, ``VDD``            469.0 mW ``build/signoff/mte_top_repeat/report.json``, ``power_mw``
 of which the eight partitions        461.2 mW 8 x 57.65 mW, ``build/signoff/mte_channel/report.json``
 of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.limits.toml``
 of which the top's own cells         7.8 mW   the difference
@@ -316,12 +317,12 @@ Neither the libraries nor the constraints set a fanout limit, so the fanout chec
 Level           Setup at SS (func) Hold at FF Hold at TT Clock nets above the leaves
 =============== ================== ========== ========== ===========================
 ``mte_channel`` +126.5 ps          +10.3 ps   +16.8 ps   44, on M5 and M6
-``mte_top``     +133.8 ps          +10.1 ps   +12.8 ps   140, on M6 and M7
+``mte_top``     +134.5 ps          +10.1 ps   +13.2 ps   140, on M6 and M7
 =============== ================== ========== ========== ===========================
 
 These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the release run, where hold is the worse of the two modes.
 The top's worst setup path runs from the input ``scan_in[14]`` into the partition pin ``u_channel_7/scan_in[0]``, and the partition's from ``u_interp.history[52]`` into ``u_interp.early_point[3]``.
-Sign-off's own timing reads +132.5 ps of setup on the partition's layout and +121.8 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +9.7 and +8.0 ps of hold at FF.
+Sign-off's own timing reads +132.5 ps of setup on the partition's layout and +121.4 ps on the changed top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +9.7 and +8.0 ps of hold at FF.
 
 Not checked
 -----------

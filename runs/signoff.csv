@@ -61,3 +61,19 @@ mte_top_eco,setup_slack_ns,0.121799
 mte_top_eco,synth_cells,10454
 mte_top_eco,timed_endpoints,12614
 mte_top_eco,wire_length_um,342095
+mte_top_repeat,bench_access_ring_cycles,14
+mte_top_repeat,bench_fail_latency_cycles,17
+mte_top_repeat,bench_window_cycles,64
+mte_top_repeat,cell_area_um2,3017.16
+mte_top_repeat,core_area_um2,314473
+mte_top_repeat,die_area_um2,315715
+mte_top_repeat,excepted_endpoints,340
+mte_top_repeat,exceptions,14
+mte_top_repeat,hold_slack_ns,0.008004
+mte_top_repeat,max_delays_ns,1
+mte_top_repeat,period_ns,1
+mte_top_repeat,power_mw,468.991
+mte_top_repeat,setup_slack_ns,0.121434
+mte_top_repeat,synth_cells,10433
+mte_top_repeat,timed_endpoints,12618
+mte_top_repeat,wire_length_um,342212
