@@ -139,6 +139,7 @@ Address           Name                  Access Bits Function
 
 A read of ``FAIL`` returns ``trig_fail`` in bit 0 and REPEAT in bit 1, both captured at the same ``clk`` edge, and 0 in the other bits.
 REPEAT is read-only, and a write of 1 to bit 1 alone has no effect.
+REPEAT exists from release 1.3, in the top's layout that the metal-only change of that release makes; the RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change.
 Before release 1.3 bit 1 reads 0, so host software that compares the whole register with 1 must test bit 0 instead.
 
 Where requests meet
