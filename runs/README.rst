@@ -349,6 +349,51 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``eco-1.3.rst``
+     - e25c01c
+     - mte_top
+     - metal-only ECO of REPEAT on the 1.2 top, 6 spares, 16 nets rerouted
+     - +112
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 17,867 and 8 partitions
+     - --
+   * - ``release-1.3.rst``
+     - e25c01c
+     - mte_channel
+     - sign-off and release, PASS, clean checkout, same layout as 1.2
+     - +133
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 28,876
+     - 10,860
+   * - ``release-1.3.rst``
+     - e25c01c
+     - mte_top_repeat
+     - sign-off and release, PASS, clean checkout, after the ECO
+     - +121
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 17,867 and 8 partitions
+     - 177,303
+   * - ``release-1.3.rst``
+     - e25c01c
+     - both
+     - own checks and hand-off, clean checkout; the top's spare reach and the netlist's four-state run with overlapping resets missed
+     - +127 flat
+     - 0
+     - +9.3 flat
+     - --
+     - --
+     - --
+     - --
 
 The pictures ``pictures/*_final.png`` are the final layouts of both levels of the clean-checkout run of the release commit 5b07549, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
+The picture ``pictures/mte_top_repeat_final.png`` is the top after the metal-only change of release 1.3, drawn in the same way from the changed DEF of the working build, which equals that of the clean-checkout run of commit e25c01c.
 The pictures ``pictures/*_spares-1.2.png`` are the final layouts of commit 0e5cb9f, drawn by ``flow/picture.tcl`` at 0.33 and 1.1 µm a pixel with nothing hidden.
