@@ -242,42 +242,33 @@ flat-timing: $(KIT)/kit.sha256 $(call flat_spef,TOP,mte_top) $(call flat_spef,CH
 	done; \
 	exit $$failed
 
-# the functional metal-only change of release 1.3
-include eco/eco.mk
+# the top's sources: the frozen ones with the patches of eco/
+include eco/patched.mk
 
-# both levels from a clean checkout to GDS, the top's metal-only change of
-# release 1.3 (eco/), the whole sign-off of the partition and of the changed
-# top, then the project's own checks on what ships and the proof of the
-# partition's final netlist against its RTL; every step runs, and any failure
-# fails the target
+# both levels from a clean checkout to GDS, the whole sign-off of each, then
+# the project's own checks on what ships and the proof of the partition's
+# final netlist against its RTL; every step runs, and any failure fails the
+# target
 .PHONY: signoff handoff
 # The own checks, the proof and the hold-buffer reports only read the layouts,
-# so they run beside the top's sign-off, on OWN_THREADS threads. The top's own
-# checks read the changed layout, whose netlist and parasitics replace the
-# final stage's
+# so they run beside the top's sign-off, on OWN_THREADS threads
 OWN_THREADS ?= 4
-ECO_OWN = NETLIST_mte_top=$(ECO_LAYOUT)/final.v LAYOUT_mte_top=$(ECO_LAYOUT)/final.def FLAT_TOP_SPEF=$(ECO_LAYOUT)/final.spef \
-    SCAN_NETLIST_mte_top=$(ECO_SCAN_NETLIST)
 signoff:
 	@failed=0; \
-	$(MAKE) gds-mte_channel views-mte_channel gds-mte_top views-mte_top eco-$(ECO) views-mte_top_$(ECO) || failed=1; \
+	$(MAKE) gds-mte_channel views-mte_channel gds-mte_top views-mte_top || failed=1; \
 	$(MAKE) signoff-mte_channel || failed=1; \
 	( own=0; \
-	  $(MAKE) -k own-checks THREADS=$(OWN_THREADS) $(ECO_OWN) || own=1; \
-	  $(MAKE) -k xprop-$(ECO) xprop-netlist-$(ECO) xprop-netlist-overlap-$(ECO) register-paths-$(ECO) THREADS=$(OWN_THREADS) || own=1; \
+	  $(MAKE) -k own-checks xprop-netlist-mte_top THREADS=$(OWN_THREADS) || own=1; \
 	  $(MAKE) equiv-mte_channel EQUIV_NETLIST=build/mte_channel/final/final.v THREADS=$(OWN_THREADS) || own=1; \
 	  $(MAKE) -k hold-buffers-mte_channel hold-buffers-mte_top THREADS=$(OWN_THREADS) || own=1; \
 	  exit $$own ) > build/own-checks.log 2>&1 & own_checks=$$!; \
-	$(MAKE) signoff-mte_top_$(ECO) || failed=1; \
+	$(MAKE) signoff-mte_top || failed=1; \
 	wait $$own_checks || failed=1; \
 	cat build/own-checks.log; \
 	exit $$failed
 
 # hand-off of both levels from the layouts and views that the rules above
-# made: databases, netlists, GDS, views, acceptance reports and read-back checks.
-# From release 1.3 the top is handed off after its metal-only change (eco/)
-override LAYOUT_DIR = $(CURDIR)/build/$(1)/$(if $(filter mte_top,$(1)),$(ECO)/)final
-override VIEWS_DIR = $(CURDIR)/build/$(1)/$(if $(filter mte_top,$(1)),$(ECO)/views,views)
+# made: databases, netlists, GDS, views, acceptance reports and read-back checks
 include flow/handoff.mk
 
 clean:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the frozen sources, apply a functional patch and point the copy's
-design description at the patched files."""
+"""Copy the frozen sources, apply functional patches in the order given and
+point the copy's design description at the patched files."""
 import argparse
 import json
 import pathlib
@@ -8,7 +8,7 @@ import shutil
 import subprocess
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--patch", required=True)
+parser.add_argument("--patch", required=True, action="append")
 parser.add_argument("--out", required=True)
 parser.add_argument("--design", default="mte_top")
 args = parser.parse_args()
@@ -20,14 +20,15 @@ out.mkdir(parents=True)
 for folder in ("rtl", "tb", "model", "tests", "designs"):
     shutil.copytree(folder, out / folder)
 
-# the patch must apply exactly: no offset, fuzz or rejected hunk
-result = subprocess.run(["patch", "-p1", "-d", str(out), "-F", "0", "-N", "-i", str(pathlib.Path(args.patch).resolve())],
-                        capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-    raise SystemExit(f"apply: {args.patch} does not apply cleanly\n{result.stderr}")
-for rejected in out.rglob("*.rej"):
-    raise SystemExit(f"apply: rejected hunks in {rejected}")
+# each patch must apply exactly: no offset, fuzz or rejected hunk
+for patch in args.patch:
+    result = subprocess.run(["patch", "-p1", "-d", str(out), "-F", "0", "-N", "-i", str(pathlib.Path(patch).resolve())],
+                            capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+        raise SystemExit(f"apply: {patch} does not apply cleanly\n{result.stderr}")
+    for rejected in out.rglob("*.rej"):
+        raise SystemExit(f"apply: rejected hunks in {rejected}")
 
 
 def moved(path):
@@ -40,4 +41,4 @@ design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
 description.write_text(json.dumps(design, indent=2) + "\n")
-print(f"apply: {args.patch} applied in {out}")
+print(f"apply: {' '.join(args.patch)} applied in {out}")

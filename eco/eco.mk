@@ -1,3 +1,7 @@
+# Release 1.4 lays the top out again from the patched sources (patched.mk),
+# so the Makefile no longer includes this file, nor does CI run it. It and
+# the change list, wire-length and register-path scripts beside it run at
+# commit e25c01c, which builds release 1.3.
 # Release 1.3 is a functional metal-only change of the released 1.2 top: the
 # patch in eco/ applies to a copy of the frozen sources under build/, the copy
 # is synthesised for the equivalence check, and the change list rewires spare

@@ -1,6 +1,6 @@
 include = ["signoff/mte_top.limits.toml", "signoff/mte_top.common.toml"]
 
-design = "designs/mte_top.json"
+design = "build/mte_top/src/designs/mte_top.json"
 
 # the metal-only ECO trial on the final layout (flow/eco_metal.tcl)
 [files]

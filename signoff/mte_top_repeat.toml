@@ -1,8 +1,9 @@
 include = ["signoff/mte_top.limits.toml", "signoff/mte_top.common.toml"]
 
 # release 1.3: REPEAT in bit 1 of FAIL, a metal-only change of the 1.2 top
-# (eco/). RTL and bench are the patched copy, and the reference netlist is
-# that copy synthesised by the flow's own synthesis script.
+# (eco/eco.mk), built and signed off at commit e25c01c only. RTL and bench
+# are the patched copy, and the reference netlist is that copy synthesised
+# by the flow's own synthesis script.
 design = "build/repeat/src/designs/mte_top.json"
 
 [files]

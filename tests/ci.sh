@@ -34,13 +34,10 @@ signoff_step() {
 
 step kit make kit THREADS="$threads"
 step lock signoff lock
-for block in mte_channel mte_top; do
-  step "function-$block" signoff_step "$block" design,bench,coverage,mutants
+step copy-mte_top make copy-mte_top
+for config in mte_channel mte_top mte_top_base; do
+  step "function-$config" signoff_step "$config" design,bench,coverage,mutants
 done
-
-# release 1.3: the patched bench on the patched RTL
-step copy-repeat make copy-repeat
-step function-mte_top_repeat signoff_step mte_top_repeat design,bench,coverage,mutants
 step place-mte_channel make place-mte_channel THREADS="$threads"
 step check-mte_channel make check-mte_channel THREADS="$threads"
 step equiv-mte_channel make equiv-mte_channel THREADS="$threads" EQUIV_NETLIST=build/mte_channel/place/place.v
