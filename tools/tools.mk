@@ -15,7 +15,6 @@ endef
 
 CHANNEL_VIEWS := build/mte_channel/views/mte_channel.lef $(foreach corner,ss ff tt,build/mte_channel/views/mte_channel_$(corner).lib)
 $(eval $(call synth_rules,mte_channel))
-$(eval $(call synth_rules,mte_top,$(CHANNEL_VIEWS)))
 
 # timing views and abstract of the channel, one session a corner
 VIEW_SOURCE ?= final
@@ -120,11 +119,12 @@ $(OWN_OUT)/%/xprop/passed: $(KIT)/kit.sha256 tests/xprop/%_xprop_tb.sv FORCE
 	grep -q '^xprop: passed' $(@D)/xprop.log
 	touch $@
 
-# synthesis of a patched copy of the sources (eco/), by the same script, for
-# the equivalence of a functional metal-only change
+# synthesis of a patched copy of the sources (eco/), by the same script; the
+# top is synthesised from its patched copy. The stamp follows the copy's RTL,
+# not the patches, whose bench changes leave the netlist as it is
 define patched_synth_rule
 $(STAMPS)/$(1).synth: $(STAMPS)/$(1).copy tools/synth.tcl constraints/mte_top.func.sdc $(KIT)/kit.sha256 $(CHANNEL_VIEWS) FORCE
-	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^) $$(call patched_files,$(1)))
+	$$(call update_stamp,$$@,$$(filter-out FORCE $(STAMPS)/$(1).copy,$$^) $$(call patched_files,$(1)))
 
 build/$(1)/synth/synth.v: $(STAMPS)/$(1).synth
 	@mkdir -p $$(@D)
