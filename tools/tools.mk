@@ -121,10 +121,11 @@ $(OWN_OUT)/%/xprop/passed: $(KIT)/kit.sha256 tests/xprop/%_xprop_tb.sv FORCE
 
 # synthesis of a patched copy of the sources (eco/), by the same script; the
 # top is synthesised from its patched copy. The stamp follows the copy's RTL,
-# not the patches, whose bench changes leave the netlist as it is
+# not the patches or the design file, whose bench changes leave the netlist
+# as it is
 define patched_synth_rule
 $(STAMPS)/$(1).synth: $(STAMPS)/$(1).copy tools/synth.tcl constraints/mte_top.func.sdc $(KIT)/kit.sha256 $(CHANNEL_VIEWS) FORCE
-	$$(call update_stamp,$$@,$$(filter-out FORCE $(STAMPS)/$(1).copy,$$^) $$(call patched_files,$(1)))
+	$$(call update_stamp,$$@,$$(filter-out FORCE $(STAMPS)/$(1).copy %/designs/mte_top.json,$$^) $$(call patched_files,$(1)))
 
 build/$(1)/synth/synth.v: $(STAMPS)/$(1).synth
 	@mkdir -p $$(@D)
