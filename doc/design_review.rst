@@ -147,8 +147,8 @@ Every ``FAIL`` read of the patched bench is compared with ``{REPEAT, trig_fail}`
    * - E8
      - A ``FAIL`` access caught by a core reset, and the first access after it.
      - medium
-     - None needed: the top's registers answer an access that starts during a core reset with the error flag and have no sweep, so the first access after the reset is answered normally and reads 00.
-     - top ``test=reset``: a ``FAIL`` read waiting while the reset ends reads exactly 00; reads offered 4 to 39 cycles before a reset match one cycle of the model.
+     - None needed for REPEAT: the top's registers answer an access that reaches them during a core reset, or in the 64 ``clk`` cycles after it, with the error flag, and the first access answered normally after that reads 00.
+     - top ``test=reset``: a ``FAIL`` read waiting while the reset ends reads exactly 00; reads offered 4 to 39 cycles before a reset match one cycle of the model. The same run also pulls a core reset alone in each cycle around a top register write.
    * - E9
      - The new flip-flop needs a chain, and after a shift it holds any value, so a read of 10 is possible until a core reset.
      - low

@@ -29,7 +29,7 @@ Port                      Dir   Width   Clock      Function
 ``ring_req_addr``         in    14      ring_clk   register address
 ``ring_req_wdata``        in    32      ring_clk   write data
 ``ring_rsp_valid``        out   1       ring_clk   one cycle for each completed request
-``ring_rsp_error``        out   1       ring_clk   the access had no effect
+``ring_rsp_error``        out   1       ring_clk   the access had no effect, unless it was under way at a core reset
 ``ring_rsp_rdata``        out   32      ring_clk   read data, zero for a write or an error
 ``scan_en``               in    1                  scan shift enable
 ``scan_in``               in    18                 chains; ``[2k]`` and ``[2k+1]`` are channel ``k``'s, ``[16]`` and ``[17]`` the top's
@@ -41,10 +41,12 @@ The source must keep ``replay_data``, ``replay_first`` and ``replay_last`` stabl
 ``replay_valid`` may rise at any time and does not depend on ``replay_ready``.
 
 Each reset takes effect in its domain four cycles after it reaches the pin, through the synchronizer and the two distribution stages, and ends as long after the pin rises.
-A transfer or host request taken in the four cycles after a reset pin falls may be lost, so a source stops before it pulls the reset.
+A transfer taken in the four ``clk`` cycles after ``core_rst_n`` falls is discarded, and a host request taken in the four ``ring_clk`` cycles after ``ring_rst_n`` falls is dropped with no response, so a source stops before it pulls the reset.
 
 A host request is taken at a rising edge of ``ring_clk`` at which ``ring_req_valid`` and ``ring_req_ready`` are both high.
+The controller takes the request's fields at the edge that accepts it.
 Only one request is in flight, so ``ring_req_ready`` stays low from then until the cycle after the response.
+``ring_req_ready`` rises in the cycle after the ring reset ends.
 The response has no backpressure.
 
 Channel partition, mte_channel
@@ -115,7 +117,7 @@ Part ``p`` of the mask word for rows ``32w`` to ``32w+31`` holds rows ``32w+8p``
 ``STAGED`` and ``MASK_DATA`` are held on the ring side and answer at once, also while the core side is in reset.
 A ring reset clears ``STAGED`` and the four ``MASK_DATA`` registers to zero.
 A commit needs all four parts written since the last commit or ring reset; otherwise it is answered with the error flag and has no effect.
-A successful commit clears ``STAGED``.
+A commit answered without the error flag clears ``STAGED`` and keeps the ``MASK_DATA`` registers, and any other commit leaves ``STAGED`` as it is.
 A ``COUNT`` access to region 0 is answered with the error flag.
 
 A core-side access that reaches the channel's core side during the count sweep after a core reset, or starts while the channel is seen busy, is answered with the error flag and has no effect.
@@ -125,8 +127,10 @@ Top registers
 
 Addresses are those of ``ring_req_addr`` with ``ring_req_target`` 8.
 Targets 9 to 15 are answered with the error flag.
-These registers are on ``clk`` and are reached through the same handshake as a channel's core side, so an access that starts during a core reset is answered with the error flag.
-They have no sweep, so an access after the core reset has ended at the top is answered normally.
+An access to an unlisted address is answered with the error flag and has no effect.
+Bits above a register's width are written as don't-care and read as zero.
+These registers are on ``clk`` and are reached through the same handshake as a channel's core side: an access that reaches them during a core reset or in the 64 ``clk`` cycles after it ends at the top is answered with the error flag and has no effect, as during a channel's sweep.
+The core reset clears every top register, so a write under way at a core reset leaves no value behind, whichever answer it gets.
 
 ================= ===================== ====== ==== ====================================================================
 Address           Name                  Access Bits Function
@@ -139,7 +143,8 @@ Address           Name                  Access Bits Function
 
 A read of ``FAIL`` returns ``trig_fail`` in bit 0 and REPEAT in bit 1, both captured at the same ``clk`` edge, and 0 in the other bits.
 REPEAT is read-only, and a write of 1 to bit 1 alone has no effect.
-REPEAT exists from release 1.3, in the top's layout that the metal-only change of that release makes; the RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change.
+REPEAT tells one failure from several among those before the host's read, since a failure between that read and the host's clear is cleared unseen and only the totals count it.
+REPEAT exists from release 1.3; the RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change.
 Before release 1.3 bit 1 reads 0, so host software that compares the whole register with 1 must test bit 0 instead.
 
 Where requests meet
@@ -154,6 +159,7 @@ count read, write or clear against updates     the channel drains first; the acc
 count access during the post-reset sweep       error flag, no effect
 count write against a later group              the group adds to the written value
 ``OFFSET`` or ``GAIN`` write against replay    pairs scaled after the access use the new value
+enable write against hits                      ``REGION_ENABLE`` and ``CHANNEL_ENABLE`` take the write at one ``clk`` edge, and ``trig_hit`` uses the new value from that edge on
 total write against channel hits               in the same cycle the write wins; later hits add to the written value
 ``FAIL`` clear against a hit                   the hit wins for both bits: ``trig_fail`` stays set, and REPEAT is set if ``trig_fail`` was
 two host requests                              the second waits for ``ring_req_ready``

@@ -155,7 +155,7 @@ A pair that completes one group is accepted only if ``Q[b] + 4u <= 9`` for every
 The bound follows from the pipeline: words already queued issue from edge ``E`` on, the unrasterized group's from ``E+1``, and the new group's four words at most from ``E+2``, so its last word issues by ``E+12`` and its mask is registered by ``E+16``.
 While every span lies in one word, ``Q[b]`` never exceeds 1 and the port accepts a pair in every cycle.
 
-The first two pairs of a record complete no group and are accepted whenever the port is open.
+The first two pairs of a record complete no group and are accepted whenever the port is open, unless one is the record's last pair, which is handled as below.
 
 The last pair of a record is handled ahead of its acceptance.
 While ``replay_valid`` and ``replay_last`` are high and the pair is not yet accepted, the port holds ``replay_ready`` low and, once ``u = 0`` and ``Q[b] <= 4`` for every bank, feeds the offered pair into the scaler register, followed by two pairs made of its final sample.
@@ -167,9 +167,9 @@ Window throughput
 ~~~~~~~~~~~~~~~~~
 
 A window whose spans all lie in one word takes 64 cycles from the acceptance of its first pair to the acceptance of the first pair of the next window.
-A window of ``C = 64 + max over b of X[b]`` cycles is the per-bank cost, where ``X[b]`` is the number of extra words (words beyond the first of each column) that bank ``b`` owes for the window.
+A window of ``C = 64 + max over b of X[b]`` cycles is the per-bank cost, where ``X[b]`` is the number of extra words (words beyond the first of each column) that bank ``b`` must issue for the window.
 The span queues carry up to 9 words of one window's work into the next, so a single window can finish early by that much.
-The measured window time lies between ``C - 9`` and ``C + 8`` whenever no bank owes more than 5 words at a time, which holds for slopes below about 20 rows per column.
+The measured window time lies between ``C - 9`` and ``C + 8`` whenever no bank's span queue holds more than 5 words at a time.
 Steeper traces are held by the admission rule and take longer.
 
 Shared resources
@@ -184,8 +184,8 @@ The drain takes at most 24 cycles, so an access never meets a read-modify-write 
 
 The outcome for replay traffic is as follows.
 
-* Every group whose completing pair was accepted before the ring request entered the top is processed with the old state, and its count update is included in a count read.
-* Every group whose completing pair is accepted after the ring response has left the top is processed with the new state.
+* Every group whose completing pair was accepted by the channel's replay port before the ring request entered the top is processed with the old state, and its count update is included in a count read.
+* Every group whose completing pair is accepted by the channel's replay port after the ring response has left the top is processed with the new state.
 * A group completed in between is processed entirely with the old or entirely with the new state, and the groups switch over once, in order.
 * ``OFFSET`` and ``GAIN`` apply to pairs scaled after the access. A mask commit applies to groups rasterized after it.
 
@@ -212,11 +212,12 @@ Core reset alone
 
 The core reset clears the datapath, the span and realignment queues, the counter pipeline, ``OFFSET`` and ``GAIN``, the core side of every ring station, and at the top the replay and hit stages, the totals, the enables, ``trig_fail`` and, from release 1.3, REPEAT.
 After it ends, each channel writes zero to all 64 words of its four count RAMs, one word a cycle, and ``replay_ready`` rises only when that sweep has finished, 64 cycles after the reset ends at the partition.
+The top's register crossing is busy for the same 64 cycles after the core reset ends at the top, although the top's registers need no sweep.
 The mask contents and everything on ``ring_clk`` are untouched.
 
-The core side answers every request that it sees during the sweep at once with the error flag, and the access has no effect.
+Each core side, of a channel or of the top's registers, answers every request that it sees in those 64 cycles at once with the error flag, and the access has no effect.
 This includes a request that was under way when the core reset arrived, which may or may not have taken effect before the reset.
-The ring side also answers with the error flag, without a handshake, when it starts an access while the synchronized busy flag of its channel is set.
+The ring side also answers with the error flag, without a handshake, when it starts an access while the synchronized busy flag of its core side is set.
 That flag follows the core side through a two-stage synchronizer, so the ring side sees the sweep end within 3 cycles of ``ring_clk``, and an access that starts in that time may still be answered with the error flag.
 
 Ring reset alone
@@ -226,7 +227,8 @@ The ring reset clears the ring controller, the ring side of every station, every
 It drops any request in flight: the host gets no response for it, and ``ring_req_ready`` is low during the reset.
 The core side sees the request fall and abandons the access if it has not made it yet; an access already made stays made.
 The core side's state, the mask contents, the counts and the datapath are untouched.
-An access interrupted by a ring reset may or may not have taken effect, and repeating it is safe, because every access is idempotent.
+An access interrupted by a ring reset may or may not have taken effect.
+Reads and writes of ``OFFSET``, ``GAIN``, the enables and ``MASK_DATA`` can be repeated, while a repeated ``FAIL`` clear, ``COUNT`` or total write or ``GROUP_CLEAR`` also discards what hits added after the first took effect.
 A mask word whose parts were staged before a ring reset must be staged again from its first part before it can be committed.
 
 Minimum lengths
@@ -243,10 +245,9 @@ Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 Both resets together leave the block as after power-up with reset, with the mask contents kept.
-Both domains may leave reset in either order.
-At power-up the ring reset must have reached the ring side before the core reset ends, so ``core_rst_n`` must stay low until ``ring_rst_n`` has been low for eight cycles of ``ring_clk``.
-The top's register crossing takes requests as soon as its core side leaves reset, and a request flag on the ring side that no reset has yet cleared can start an access with an unknown address and data, which may write ``CHANNEL_ENABLE``, ``REGION_ENABLE``, ``FAIL`` or a total.
-The four-state run of the top's netlist shows this with short overlapping resets (``runs/eco-1.3.rst``), while the RTL's run hides it.
+Both domains may leave reset in either order, and each reset may be as short as its minimum length.
+A request that was under way when both resets came, or that a random power-up state holds on a ring side, never takes effect.
+When the ring reset's pin falls no later than the core reset's pin rises, the ring reset clears every ring side within 5 ``ring_clk`` cycles of its pin falling, and the request is seen to fall at the core side 2 ``clk`` cycles later, while that core side still refuses requests for 64 ``clk`` cycles after its core reset ends.
 
 Register ring
 -------------
@@ -283,7 +284,7 @@ Top level
 Replay and hit stages
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each channel's replay link passes through two ``mte_replay_stage`` registers between the top's pins and the partition, each a valid/ready register with a two-entry skid buffer, so ``replay_ready`` at the pins is registered and a pair crosses the top in two cycles when the channel is not stalled.
+Each channel's replay link passes through two ``mte_replay_stage`` registers between the top's pins and the partition, each a valid/ready register with a skid buffer that holds at most two pairs, its register and one skid entry, so ``replay_ready`` at the pins is registered and a pair crosses the top in two cycles when the channel is not stalled.
 Each channel's ``hit_valid`` and ``hit_mask`` pass through two ``mte_hit_stage`` registers on their way to the hub.
 
 Totals
@@ -302,16 +303,17 @@ Stop-on-fail
 When a clear and a new hit meet in one cycle, the hit wins.
 A clear is one ``clk`` cycle long, and a hit meets it when ``trig_hit`` is nonzero at its edge or the hit stage will make ``trig_hit`` nonzero at the next edge.
 
-REPEAT, bit 1 of ``FAIL``, tells one failure from several.
+REPEAT, bit 1 of ``FAIL``, tells one failure from several among the failures before the host's read.
 It is set at a ``clk`` edge where ``trig_hit`` is nonzero while ``trig_fail`` is already 1, so two failing groups in successive cycles set it, while channels that hit in the same cycle with ``trig_fail`` at 0 do not.
 It is cleared with ``trig_fail``, at the edge of a clear, and never alone, so REPEAT is never 1 while ``trig_fail`` is 0.
 A clear that meets a hit is ignored for both bits, so REPEAT is then set if ``trig_fail`` was set before.
 The core reset clears REPEAT, and the ring reset leaves it.
 REPEAT counts cycles with hits, not channels: several channels failing in one cycle count once.
 A host that polls ``FAIL`` should read it again after a clear, because a hit already on its way can set both bits again.
+A failure between the host's read and its clear is cleared unseen, and only the totals count it.
 
-REPEAT exists from release 1.3, in the top's layout that the metal-only change of that release makes from the 1.2 layout.
-The RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change of the RTL, the testbench and the reference model, which the build applies to a copy of the sources.
+REPEAT exists from release 1.3.
+The RTL under ``rtl/`` stays that of release 1.2, and ``eco/repeat.patch`` holds the change of the RTL, the testbench and the reference model, which the build applies to a copy of the sources before the top is synthesised.
 
 System latency
 ~~~~~~~~~~~~~~
