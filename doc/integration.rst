@@ -3,8 +3,8 @@ Integration notes
 
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
-From release 1.3 the top is handed off after its metal-only change (``build/mte_top/repeat/``), and the partition as in release 1.2.
-Figures are from the clean-checkout run of the release commit e25c01c (``runs/release-1.3.rst``), whose layouts up to the 1.2 final equal those of release 1.2, and each names the file under that run's ``build/`` that gives it; the top's sign-off files are under ``build/signoff/mte_top_repeat/``.
+From release 1.4 the top is laid out again from its patched sources, and the partition is that of release 1.2.
+Figures are from the clean-checkout run of the release commit 7d91c30 (``runs/release-1.4.rst``), whose partition layouts equal those of release 1.2, and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
@@ -89,12 +89,12 @@ The table gives the clock insertion delay from each clock pin of the top to its 
 ====== ============ ====================== =============================
 Corner Clock        Insertion in view (ps) Arrival at the reference (ps)
 ====== ============ ====================== =============================
-SS     ``clk``      398.4 to 460.5         414.2 early, 495.7 late
-SS     ``ring_clk`` 479.6 to 541.4         506.4 early, 603.5 late
-TT     ``clk``      306.3 to 355.6         316.5 early, 376.6 late
-TT     ``ring_clk`` 371.4 to 417.1         388.8 early, 461.7 late
-FF     ``clk``      254.0 to 297.1         260.5 early, 308.7 late
-FF     ``ring_clk`` 310.1 to 349.0         321.1 early, 380.2 late
+SS     ``clk``      368.4 to 423.2         387.1 early, 463.5 late
+SS     ``ring_clk`` 452.0 to 499.5         451.9 early, 538.9 late
+TT     ``clk``      284.9 to 320.1         295.6 early, 350.8 late
+TT     ``ring_clk`` 347.9 to 387.6         348.4 early, 414.2 late
+FF     ``clk``      235.5 to 269.5         242.2 early, 285.2 late
+FF     ``ring_clk`` 288.4 to 323.7         288.8 early, 342.0 late
 ====== ============ ====================== =============================
 
 The insertion grows by about 26 ps at SS, 20 ps at TT and 15 ps at FF over the range of input transition that the view's tables cover.
@@ -113,15 +113,15 @@ The worst slacks that the Liberty views give in ``func`` mode with these budgets
 ================================================== ======== ======== ======= ======== ======= ======== =======
 Ports                                              Budget   Setup SS Hold SS Setup TT Hold TT Setup FF Hold FF
 ================================================== ======== ======== ======= ======== ======= ======== =======
-``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   151.6    19.9    265.4    12.9    328.2    9.9
-``replay_ready``                                   400 out  381.7    86.2    441.5    60.4    475.4    43.8
-``trig_hit``, ``trig_fail``                        500 out  196.5    144.5   265.8    102.2   304.4    76.9
-``ring_req_*`` inputs                              4500 in  4840.0   33.6    5020.2   18.9    5119.5   10.8
-``ring_req_ready``, ``ring_rsp_*``                 4500 out 5221.7   121.8   5295.5   83.5    5337.1   61.4
-``scan_in``, even bits (``clk``)                   400 in   134.5    45.1    243.1    23.4    304.4    11.3
-``scan_out``, even bits                            400 out  170.2    236.6   268.3    175.5   324.1    138.7
-``scan_in``, odd bits (``ring_clk``)               4500 in  4777.7   40.1    4967.9   23.0    5072.9   10.8
-``scan_out``, odd bits                             4500 out 4976.8   157.2   5093.9   109.3   5160.0   82.2
+``replay_valid``, ``_first``, ``_last``, ``_data`` 400 in   179.7    22.5    293.6    13.3    356.1    8.7
+``replay_ready``                                   400 out  330.2    111.5   400.6    76.9    437.9    58.1
+``trig_hit``, ``trig_fail``                        500 out  212.7    130.6   290.6    88.8    335.1    65.6
+``ring_req_*`` inputs                              4500 in  4874.5   37.6    5048.7   19.5    5143.2   9.2
+``ring_req_ready``, ``ring_rsp_*``                 4500 out 5241.6   120.9   5311.2   83.0    5350.8   61.1
+``scan_in``, even bits (``clk``)                   400 in   116.0    43.2    233.9    26.3    301.5    17.0
+``scan_out``, even bits                            400 out  174.1    191.0   270.4    142.2   324.2    115.9
+``scan_in``, odd bits (``ring_clk``)               4500 in  4853.7   38.6    5017.9   19.1    5109.1   9.2
+``scan_out``, odd bits                             4500 out 4889.6   187.3   5041.8   129.9   5127.7   97.3
 ================================================== ======== ======== ======= ======== ======= ======== =======
 
 Slacks are in ps, every minimum delay is 0, and in ``shift`` the scan ports take 4000 ps in and out.
@@ -135,7 +135,7 @@ The view also merges the paths behind each pin into one arc and gives no credit 
 The credit that the layout takes is the derate spread (15%) of the clock path that a port register shares with the reference register, and 15 ps covers the first 100 ps of shared tree.
 On the layout of release 1.0, the worst setup path of ``replay_valid[1]``, read in the layout's session at SS, took no such credit (0.0 ps of clock reconvergence pessimism); no other port path, and no path of releases 1.1 and 1.2, was read for it.
 
-In the release run the check passes in all six sessions at the changed top, with every slack of the view within -7.04 and +0.22 ps of the layout's: -7.04 to +0.22 ps at SS, -6.31 to +0.16 ps at TT and -6.43 to +0.12 ps at FF in ``func``, and the same in ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
+In the release run the check passes in all six sessions at the top, with every slack of the view within -7.71 and +0.21 ps of the layout's: -7.60 to +0.21 ps at SS, -6.03 to +0.16 ps at TT and -7.71 to +0.13 ps at FF, the same in ``func`` and ``shift`` (``build/handoff/mte_top/checks/view_<mode>_<corner>.txt``).
 All 648 slacks are compared in every session.
 Before release 1.0 the check failed at ``replay_valid[1]``, whose setup the view read 19.3 ps below the layout at SS.
 The router's model writer had added 9 to 20 ps to the setup arcs of the three inputs whose paths pass a gate that also reads an output port's net (``replay_valid[0]`` and ``[1]`` through ``replay_ready[0]`` and ``[1]``, ``ring_req_valid`` through ``ring_req_ready``).
@@ -156,10 +156,10 @@ Power is that of the workload run of the recording sign-off of each level (``tes
 ==================================== ======== =============================================================================
 Item                                 Value    Source
 ==================================== ======== =============================================================================
-power of the top, ``VDD``            469.0 mW ``build/signoff/mte_top_repeat/report.json``, ``power_mw``
+power of the top, ``VDD``            468.8 mW ``build/signoff/mte_top/report.json``, ``power_mw``
 of which the eight partitions        461.2 mW 8 x 57.65 mW, ``build/signoff/mte_channel/report.json``
 of which the SRAMs in one partition  53.3 mW  ``macro_power_mw``, from ``[power] macro_mw`` in ``signoff/mte_channel.limits.toml``
-of which the top's own cells         7.8 mW   the difference
+of which the top's own cells         7.6 mW   the difference
 current into ``VDD``, out of ``VSS`` 670 mA   power of the top at 0.70 V
 ==================================== ======== =============================================================================
 
@@ -193,8 +193,9 @@ Reset          Clock        Minimum low time                    Takes effect
 ``ring_rst_n`` ``ring_clk`` 3 cycles of ``ring_clk``            4 cycles of ``ring_clk`` after the pin
 ============== ============ =================================== ====================================
 
-After a core reset the replay ports stay closed for the 64-cycle count sweep.
-A transfer or host request taken in the four cycles after a reset pin falls may be lost, so a source stops before it pulls the reset.
+After a core reset the replay ports stay closed for the 64-cycle count sweep, and in that time every register access that needs the core side, the top's registers included, is answered with the error flag.
+Both resets may be pulled together at their minimum lengths and released in either order.
+A transfer taken in the four ``clk`` cycles after ``core_rst_n`` falls is discarded, and a host request taken in the four ``ring_clk`` cycles after ``ring_rst_n`` falls is dropped with no response, so a source stops before it pulls the reset.
 
 Scan
 ----
@@ -209,7 +210,7 @@ Chain                        Clock        Flops     From ``scan_in`` to ``scan_o
 ============================ ============ ========= ===========================================
 ``2k``, channel ``k``        ``clk``      4,591     inverted
 ``2k+1``, channel ``k``      ``ring_clk`` 257       inverted
-16, the top's logic          ``clk``      2,617     inverted
+16, the top's logic          ``clk``      2,618     not inverted
 17, the top's logic          ``ring_clk`` 182       not inverted
 ============================ ============ ========= ===========================================
 
@@ -231,7 +232,7 @@ Level           Clusters Cells Cells of one cluster
 A cell is named ``spare_cNN_<kind>_<index>``, with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao21``, ``xor2``, ``xnor2``, ``sel2`` and ``dff``, and each cluster's tie cell is ``spare_cNN_tie`` on net ``spare_cNN_lo``.
 All inputs are on that net, all outputs are open, and every spare is dont_touch and placed firm.
 A cluster stands in two rows, and the tables give the centre of each cluster in the level's own coordinates.
-They are written by ``flow/report_spares.py --table`` from the final DEFs of release 1.2, built from commit 5b07549 in its clean-checkout run (``runs/release-1.2.rst``); the clusters and their places are those of the layouts of commit 0e5cb9f.
+They are written by ``flow/report_spares.py --table`` from the final DEFs: the partition's of release 1.2, whose layout release 1.4 keeps byte for byte, and the top's of release 1.4, laid out again with its new RTL.
 
 ``mte_channel``:
 
@@ -261,19 +262,19 @@ c45 (80.460, 130.950)  c46 (15.660, 133.110)  c47 (117.180, 133.110)
 ====================== ====================== ======================
 Cluster, centre (µm)   Cluster, centre (µm)   Cluster, centre (µm)
 ====================== ====================== ======================
-c00 (85.104, 1.350)    c01 (266.544, 1.350)   c02 (339.984, 1.350)
-c03 (391.824, 1.350)   c04 (480.384, 1.350)   c05 (560.304, 1.350)
-c06 (663.984, 1.350)   c07 (173.664, 3.510)   c08 (3.024, 22.950)
-c09 (346.356, 44.550)  c10 (365.796, 44.550)  c11 (531.036, 44.550)
-c12 (168.480, 66.150)  c13 (344.196, 85.590)  c14 (698.112, 92.070)
-c15 (3.024, 98.550)    c16 (528.876, 143.910) c17 (18.144, 146.070)
-c18 (78.624, 146.070)  c19 (177.984, 146.070) c20 (327.024, 146.070)
-c21 (365.904, 146.070) c22 (447.984, 146.070) c23 (614.304, 146.070)
-c24 (683.424, 146.070) c25 (566.784, 148.230) c26 (253.584, 150.390)
-c27 (121.824, 154.710) c28 (337.824, 154.710) c29 (3.024, 200.070)
-c30 (166.320, 217.350) c31 (337.716, 221.670) c32 (339.876, 282.150)
-c33 (5.184, 297.270)   c34 (231.984, 297.270) c35 (87.264, 299.430)
-c36 (167.184, 299.430) c37 (292.464, 303.750) c38 (172.800, 310.230)
+c00 (7.344, 1.350)     c01 (95.904, 1.350)    c02 (169.344, 1.350)
+c03 (288.144, 1.350)   c04 (383.184, 1.350)   c05 (445.824, 1.350)
+c06 (527.904, 1.350)   c07 (633.744, 1.350)   c08 (216.864, 3.510)
+c09 (346.356, 16.470)  c10 (698.112, 31.590)  c11 (3.024, 53.190)
+c12 (350.676, 55.350)  c13 (535.356, 57.510)  c14 (168.480, 74.790)
+c15 (352.836, 92.070)  c16 (3.024, 135.270)   c17 (528.876, 141.750)
+c18 (170.640, 143.910) c19 (281.664, 146.070) c20 (335.664, 146.070)
+c21 (381.024, 146.070) c22 (597.024, 146.070) c23 (692.064, 146.070)
+c24 (460.944, 148.230) c25 (65.664, 150.390)  c26 (119.664, 152.550)
+c27 (227.664, 152.550) c28 (337.716, 165.510) c29 (166.320, 217.350)
+c30 (3.024, 219.510)   c31 (335.556, 223.830) c32 (337.716, 282.150)
+c33 (169.344, 297.270) c34 (238.464, 297.270) c35 (85.104, 301.590)
+c36 (296.784, 301.590) c37 (172.800, 305.910) c38 (3.024, 308.070)
 ====================== ====================== ======================
 
 A metal-only change is a change list run by ``flow/eco_metal.tcl`` on a level's final database (``make eco-trial-<level>`` runs ``flow/<level>/eco_trial.txt``).
@@ -288,22 +289,8 @@ Sign-off reports the flip-flop as the clock tree's only new sink, which the chan
 A change of function leaves ``logic`` and ``netlist`` out of ``keep``, and gives ``files.synth`` the netlist that the synthesis script makes from the patched copy of the sources, which the equivalence check compares with the changed layout's netlist register by register; the spare flip-flop keeps its own name and is matched to the new register by function.
 At the top, the timing views and abstract are written again from the changed layout, and the hand-off takes them.
 
-Release 1.3 made the first such change (``eco/repeat.changes``, ``runs/eco-1.3.rst``): REPEAT in bit 1 of ``FAIL``, from cluster c13 of the top, which lies 9 µm from ``u_stop`` and 28 µm from ``u_hub_regs.read_data[1]``.
-It differed from the plan above in one point: the leaf was chosen among the nets that already clock ``u_stop`` (``clknet_leaf_45_clk``, whose buffer stands 3.0 µm from the flip-flop), not by the nearest leaf buffer of the clock alone, which could belong to unrelated logic with another insertion delay.
-
-===================== ======================= ===============================================================================================================
-Spare                 Cell                    Use in release 1.3
-===================== ======================= ===============================================================================================================
-``spare_c13_dff_0``   ``SDFHx1_ASAP7_75t_L``  REPEAT, on ``clknet_leaf_45_clk``, between ``u_totals.total[322]`` and ``u_stop.region_enable[1]`` in its chain
-``spare_c13_inv_0``   ``INVx2_ASAP7_75t_L``   next state of ``trig_fail``, inverted
-``spare_c13_nand2_0`` ``NAND2x1_ASAP7_75t_L`` a hit while ``trig_fail`` is set, inverted
-``spare_c13_aoi21_0`` ``AOI21x1_ASAP7_75t_L`` REPEAT's next state
-``spare_c13_nor2_0``  ``NOR2x1_ASAP7_75t_L``  REPEAT when the captured address is ``FAIL``
-``spare_c13_sel2_0``  ``AO22x1_ASAP7_75t_L``  bit 1 of the captured read value
-===================== ======================= ===============================================================================================================
-
-The other six cells of c13 (``inv_1``, ``buf_0``, ``oai21_0``, ``xor2_0``, ``xnor2_0`` and the tie cell) and every other cluster stay spare.
-The partition's spares are unchanged.
+Release 1.3 made the first such change on the 1.2 top (``eco/repeat.changes``, ``runs/eco-1.3.rst``), REPEAT in bit 1 of ``FAIL`` from six spares of that layout's cluster c13.
+Release 1.4 lays the top out again from RTL that holds REPEAT, so every spare of both levels is unused.
 
 Acceptance reports
 ------------------
@@ -317,12 +304,12 @@ Neither the libraries nor the constraints set a fanout limit, so the fanout chec
 Level           Setup at SS (func) Hold at FF Hold at TT Clock nets above the leaves
 =============== ================== ========== ========== ===========================
 ``mte_channel`` +126.5 ps          +10.3 ps   +16.8 ps   44, on M5 and M6
-``mte_top``     +134.5 ps          +10.1 ps   +13.2 ps   140, on M6 and M7
+``mte_top``     +115.9 ps          +8.3 ps    +13.4 ps   122, on M6 and M7
 =============== ================== ========== ========== ===========================
 
 These are the figures of ``build/handoff/<level>/timing.txt`` and ``clock_layers.txt`` in the release run, where hold is the worse of the two modes.
-The top's worst setup path runs from the input ``scan_in[14]`` into the partition pin ``u_channel_7/scan_in[0]``, and the partition's from ``u_interp.history[52]`` into ``u_interp.early_point[3]``.
-Sign-off's own timing reads +132.5 ps of setup on the partition's layout and +121.4 ps on the changed top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +9.7 and +8.0 ps of hold at FF.
+The top's worst setup path runs from the input ``scan_in[8]`` into the partition pin ``u_channel_4/scan_in[0]``, and the partition's from ``u_interp.history[52]`` into ``u_interp.early_point[3]``.
+Sign-off's own timing reads +132.5 ps of setup on the partition's layout and +103.4 ps on the top's (``setup_slack_ns`` of ``build/signoff/<level>/report.json``), with +9.7 and +5.3 ps of hold at FF.
 
 Not checked
 -----------
