@@ -4,7 +4,7 @@ Integration notes
 ``mte_top`` is delivered as a hard block with an L-shaped outline around the acquisition-memory controller, which the chip places in the notch.
 These notes give what chip integration needs beyond the interface reference (``doc/interface.rst``).
 From release 1.4 the top is laid out again from its patched sources, and the partition is that of release 1.2.
-Figures are from the clean-checkout run of the release commit 7d91c30 (``runs/release-1.4.rst``), whose partition layouts equal those of release 1.2, and each names the file under that run's ``build/`` that gives it.
+Figures are from the clean-checkout run of the release commit 0a34e06 (``runs/release-1.4.rst``), whose partition layouts equal those of release 1.2, and each names the file under that run's ``build/`` that gives it.
 
 Hand-off
 --------
