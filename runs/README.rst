@@ -393,7 +393,41 @@ The record of each run is the file named in the first column.
      - --
      - --
      - --
+   * - ``release-1.4.rst``
+     - 0a34e06
+     - mte_channel
+     - sign-off and release, PASS, clean checkout, same layout as 1.2
+     - +133
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 28,876
+     - 10,860
+   * - ``release-1.4.rst``
+     - 0a34e06
+     - mte_top
+     - sign-off and release, PASS, clean checkout, laid out again with REPEAT and the hub crossing's busy window
+     - +103
+     - 0
+     - +5.3
+     - --
+     - 0
+     - 17,717 and 8 partitions
+     - 176,901
+   * - ``release-1.4.rst``
+     - 0a34e06
+     - both
+     - own checks and hand-off, clean checkout; the netlists' four-state runs with overlapping minimum resets pass; the top's spare reach missed
+     - +116 flat
+     - 0
+     - +8.3 flat
+     - --
+     - --
+     - --
+     - --
 
 The pictures ``pictures/*_final.png`` are the final layouts of both levels of the clean-checkout run of the release commit 5b07549, drawn by ``flow/picture.tcl`` from the final DEFs (the top with its supply nets hidden) and scaled down with ImageMagick.
 The picture ``pictures/mte_top_repeat_final.png`` is the top after the metal-only change of release 1.3, drawn in the same way from the changed DEF of the working build, which equals that of the clean-checkout run of commit e25c01c.
 The pictures ``pictures/*_spares-1.2.png`` are the final layouts of commit 0e5cb9f, drawn by ``flow/picture.tcl`` at 0.33 and 1.1 µm a pixel with nothing hidden.
+The picture ``pictures/mte_top_final-1.4.png`` is the top of release 1.4, drawn in the same way from the final DEF of the working build, which equals that of the clean-checkout run of commit 0a34e06.

@@ -32,19 +32,19 @@ mte_channel_eco,wire_length_um,202800
 mte_top,bench_access_ring_cycles,14
 mte_top,bench_fail_latency_cycles,17
 mte_top,bench_window_cycles,64
-mte_top,cell_area_um2,3017.16
+mte_top,cell_area_um2,2996.9
 mte_top,core_area_um2,314473
 mte_top,die_area_um2,315715
 mte_top,excepted_endpoints,340
 mte_top,exceptions,14
-mte_top,hold_slack_ns,0.008004
+mte_top,hold_slack_ns,0.005269
 mte_top,max_delays_ns,1
 mte_top,period_ns,1
-mte_top,power_mw,468.99
-mte_top,setup_slack_ns,0.121799
-mte_top,synth_cells,10454
-mte_top,timed_endpoints,12614
-mte_top,wire_length_um,342094
+mte_top,power_mw,468.77
+mte_top,setup_slack_ns,0.103374
+mte_top,synth_cells,10459
+mte_top,timed_endpoints,12618
+mte_top,wire_length_um,340598
 mte_top_eco,bench_access_ring_cycles,14
 mte_top_eco,bench_fail_latency_cycles,17
 mte_top_eco,bench_window_cycles,64
