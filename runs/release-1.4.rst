@@ -56,7 +56,7 @@ own checks, beside the top's sign-off            20:08         15 min
 ================================================ ============= ========
 
 ``make signoff`` ended with an error, since ``make spares-mte_top`` failed on the top's spare reach (45.98 µm against 30 µm, ``signoff/pending``); every other step of it passed.
-A CI trial ran from 21:03 beside the release runs.
+A CI trial of commit 276c726 (whose later changes are documents and records alone) in a clean clone with an empty ``HOME`` ran from 21:03 to 22:21 beside the release runs with four sign-off jobs: 11 passed, 0 failed, in 78 minutes, of which the function checks of the top's patched copy took 43 and of the frozen top 21.
 
 Layouts
 -------
