@@ -195,7 +195,7 @@ Reset          Clock        Minimum low time                    Takes effect
 
 After a core reset the replay ports stay closed for the 64-cycle count sweep, and in that time every register access that needs the core side, the top's registers included, is answered with the error flag.
 Both resets may be pulled together at their minimum lengths and released in either order.
-A transfer taken in the four ``clk`` cycles after ``core_rst_n`` falls is discarded, and a host request taken in the four ``ring_clk`` cycles after ``ring_rst_n`` falls is dropped with no response, so a source stops before it pulls the reset.
+A source stops before it pulls a reset; the interface reference (``doc/interface.rst``, after the top's port table) states what becomes of a transfer or host request taken in the cycles after a reset pin falls.
 
 Scan
 ----

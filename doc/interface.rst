@@ -41,7 +41,9 @@ The source must keep ``replay_data``, ``replay_first`` and ``replay_last`` stabl
 ``replay_valid`` may rise at any time and does not depend on ``replay_ready``.
 
 Each reset takes effect in its domain four cycles after it reaches the pin, through the synchronizer and the two distribution stages, and ends as long after the pin rises.
-A transfer taken in the four ``clk`` cycles after ``core_rst_n`` falls is discarded, and a host request taken in the four ``ring_clk`` cycles after ``ring_rst_n`` falls is dropped with no response, so a source stops before it pulls the reset.
+A transfer taken in the four ``clk`` cycles after ``core_rst_n`` falls is discarded.
+A host request taken in the four ``ring_clk`` cycles after ``ring_rst_n`` falls is dropped with no response, unless it goes to targets 9 to 15, which are answered with the error flag, because the controller answers those at the edge that accepts them.
+A source therefore stops before it pulls the reset.
 
 A host request is taken at a rising edge of ``ring_clk`` at which ``ring_req_valid`` and ``ring_req_ready`` are both high.
 The controller takes the request's fields at the edge that accepts it.
@@ -164,7 +166,7 @@ total write against channel hits               in the same cycle the write wins;
 ``FAIL`` clear against a hit                   the hit wins for both bits: ``trig_fail`` stays set, and REPEAT is set if ``trig_fail`` was
 two host requests                              the second waits for ``ring_req_ready``
 any core-side access during a core reset       error flag; one under way may or may not have taken effect before the reset
-any access during a ring reset                 dropped with no response; may or may not have taken effect
+any access in flight at a ring reset           dropped with no response; may or may not have taken effect
 mask commit after a ring reset                 error flag until all four parts are written again
 ============================================== ===================================================================================
 

@@ -246,7 +246,7 @@ Both resets together
 
 Both resets together leave the block as after power-up with reset, with the mask contents kept.
 Both domains may leave reset in either order, and each reset may be as short as its minimum length.
-A request that was under way when both resets came, or that a random power-up state holds on a ring side, never takes effect.
+A request that was under way when both resets came, or that a random power-up state holds on a ring side, never takes effect, except a mask commit under way, which may or may not have written its word, since a channel's core side can make the commit in the cycles before the core reset acts and neither reset touches the mask.
 When the ring reset's pin falls no later than the core reset's pin rises, the ring reset clears every ring side within 5 ``ring_clk`` cycles of its pin falling, and the request is seen to fall at the core side 2 ``clk`` cycles later, while that core side still refuses requests for 64 ``clk`` cycles after its core reset ends.
 
 Register ring
